@@ -1,0 +1,53 @@
+{
+  "top": "sbuf",
+  "files": [
+    "rtl/sbuf_clock_gate.v",
+    "rtl/sbuf_sync2.v",
+    "rtl/sbuf_reset_sync.v",
+    "rtl/sbuf_ram_256x128.v",
+    "rtl/sbuf_regfile_32x46.v",
+    "rtl/sbuf_bank_request_queue.v",
+    "rtl/sbuf_bank_return_queue.v",
+    "rtl/sbuf_bank_arbiter.v",
+    "rtl/sbuf_bank.v",
+    "rtl/sbuf_aligner.v",
+    "rtl/sbuf_reader_port.v",
+    "rtl/sbuf_reader_issue.v",
+    "rtl/sbuf_reader_order.v",
+    "rtl/sbuf_reader.v",
+    "rtl/sbuf_packer.v",
+    "rtl/sbuf_fifo.v",
+    "rtl/sbuf_desc.v",
+    "rtl/sbuf_apb_core.v",
+    "rtl/sbuf_apb.v",
+    "rtl/sbuf_host_pipe.v",
+    "rtl/sbuf.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.8889, "target_ns": 0.8889},
+    {"port": "smp_clk", "period_ns": 1.6667, "target_ns": 1.6667},
+    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "smp_rst_n", "active": "low", "sync": false},
+    {"port": "apb_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "sbuf_tb",
+    "files": ["model/sbuf_ref.sv", "tb/sbuf_tb.sv"],
+    "inc": ["tb", "model"],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/sbuf_ref.sv",
+  "macros": ["fakeram_256x128", "fakeregfile_32x46", "sbuf_bank"],
+  "platform": "asap7",
+  "flow": {"config": "flow/sbuf/config.mk", "sdc": ["constraints/sbuf_func.sdc"]},
+  "goal": {"figure": "reader_samples_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

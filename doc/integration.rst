@@ -1,0 +1,183 @@
+==============================
+Chungju-SBUF integration notes
+==============================
+
+Chungju-SBUF (``sbuf``) sits between the timing-recovery block and the four
+detectors of one actuator, and the drive SoC carries two of them. It is a
+hard block of about 565 x 283 um in ASAP7, with four bank partitions inside.
+Ports, formats and registers are given in the *Chungju-SBUF interface*
+document, and the design in the *Chungju-SBUF specification*.
+
+
+Clocks
+======
+
+============  ================  ===========  ========================================
+Clock         Frequency         Pin edge     Notes
+============  ================  ===========  ========================================
+``core_clk``  1.125 GHz         west         Host bus, readers, store.
+``smp_clk``   100 to 600 MHz    west         Follows the recording zone.
+``apb_clk``   100 MHz           north        APB.
+============  ================  ===========  ========================================
+
+The three clocks are asynchronous to each other, and the block needs no
+phase or frequency relation between them. In shift mode every clock runs at
+100 MHz. The clock insertion delays of the block are in its Liberty model.
+
+The sample path is timed at 600 MHz. ``smp_clk`` may run at any frequency
+in its range and change between zones, as long as no cycle, including those
+of the change itself, is shorter than a 600 MHz cycle. The minimum reset
+length assumes that ``smp_clk`` runs at 100 MHz or faster.
+
+
+Resets
+======
+
+============== ========  ==============================  ========================================
+Reset          Min (ns)  Clocks that must run            Effect
+============== ========  ==============================  ========================================
+``core_rst_n`` 100       core_clk, smp_clk, apb_clk      Invalidates the table, clears readers
+                                                         and host bus stages, flushes the FIFO.
+``smp_rst_n``  100       smp_clk, core_clk               Clears the packer, flushes the FIFO,
+                                                         closes the open sector with ``error``.
+``apb_rst_n``  100       apb_clk, core_clk               Clears the APB registers.
+============== ========  ==============================  ========================================
+
+All three are active low and may be asserted at any time, alone or together.
+Assertion is asynchronous and release is synchronized inside the block, so
+no order is required at power-up beyond holding each reset for 100 ns with
+its clocks running. The reset pins enter at the west edge except
+``apb_rst_n``, which enters at the north edge with the APB pins. What each
+reset does to the ports is given in the specification, section *Resets*.
+
+
+Pins and budgets
+================
+
+Budgets are the external share of the clock period: inputs arrive that long
+after the clock edge, and outputs must be valid that long before the next
+edge. Sign-off assumes a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load at
+every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Interface
+     - Base edge
+     - Base budget
+     - Revision edge
+     - Revision budget
+   * - Samples in (``smp_*``)
+     - west
+     - 670 ps
+     - west
+     - 670 ps
+   * - Host bus in (``host_in_data``, ``host_in_valid``, ``host_in_ready``)
+     - west
+     - in 355 ps, out 400 ps
+     - west
+     - in 425 ps, out 400 ps
+   * - Host bus out (``host_out_data``, ``host_out_valid``,
+       ``host_out_ready``)
+     - east, north end
+     - out 400 ps, in 355 ps
+     - north, east half
+     - out 400 ps, in 425 ps
+   * - Reader commands (``rdN_cmd_*``)
+     - east
+     - in 355 ps, out 355 ps
+     - east
+     - in 355 ps, out 445 ps
+   * - Reader data (``rdN_data*``)
+     - east
+     - out 355 ps, in 355 ps
+     - east
+     - out 445 ps, in 355 ps
+   * - APB (``apb_*``)
+     - north, west half
+     - 4 ns
+     - north, west half
+     - 4 ns
+   * - Clocks, resets, scan
+     - west (APB clock and reset north)
+     - see below
+     - unchanged
+     - unchanged
+
+Reset inputs are asynchronous and are bounded inside the block by a
+max-delay constraint of one core_clk period. ``scan_en``, ``test_mode`` and
+the scan ports are timed in shift mode only, with 3 ns in and out.
+
+
+Host bus
+========
+
+The host bus passes through the block with a fixed latency of exactly two
+core_clk cycles in each direction, which the buffer manager's timing plan
+relies on. A value taken from ``host_in_data`` and ``host_in_valid`` at an
+edge is taken by the receiver from ``host_out_data`` and ``host_out_valid``
+two edges later, and ``host_out_ready`` reaches ``host_in_ready`` the same
+way. The block does not interpret the bus and applies no flow control, so
+both ends must account for the two-cycle delay of the ready. While the core
+is in reset, ``host_in_ready`` and ``host_out_valid`` are low and the bus
+carries nothing.
+
+
+Test
+====
+
+The block has 22 scan chains on ``scan_in[21:0]`` and ``scan_out[21:0]``.
+Chains 0 to 19 are on core_clk (0 to 15 in the partitions), chain 20 on
+smp_clk and chain 21 on apb_clk. Shift mode runs every clock at 100 MHz with
+``scan_en`` and ``test_mode`` high. In test mode the reset synchronizers are
+bypassed, so the reset pins drive the block's reset nets directly and the
+tester controls them. ``scan_en`` also enables every clock gate. In
+functional mode both ``scan_en`` and ``test_mode`` must be low. Chain lengths
+are known after stitching and are recorded with the hand-off.
+
+
+Hand-off views
+==============
+
+Each revision is handed off with the following views, all built by the
+Makefile from a clean checkout:
+
+- GDS of the whole block,
+- LEF abstract with pins and blockages,
+- Liberty timing model for each sign-off corner (SS for setup, FF for hold),
+- gate-level netlist,
+- SPEF of the top level and of the partition,
+- SDC of the block's ports and clocks, per mode.
+
+The fakeram macros have typical-only timing views. Every timing figure that
+passes through a macro, in the Liberty model as in the reports, is therefore
+an estimate.
+
+
+Planned revision
+================
+
+The chip floorplan revision now under review moves the buffer manager and
+the detector cluster. For us it moves the ``host_out`` pins to the east half
+of the north edge and tightens two budgets: host bus inputs from 355 to
+425 ps and reader outputs from 355 to 445 ps. The base is built to meet
+these revised budgets with some margin, and the revision is made as an ECO
+on the routed top. It moves the host bus second stage to the new pins and
+adds repeaters, touches no clock cell and no partition, and changes at most
+1,500 top cells. The revised views replace the base views as a set.
+
+
+Sign-off status
+===============
+
+The design has not been through sign-off, and none of the views above has
+been built. Until every level passes, each missing figure stands in the
+sign-off pending list, and runs/ records every run. The following are open
+by design:
+
+- The floorplan figures and ``RETURN_DEPTH`` wait for the first synthesis.
+- The spine routing budget waits for the trial global route of the top.
+- The clock slew script that measures every clock tree pin at SS, TT and FF
+  is not written yet.
+- The planned revision is not started.

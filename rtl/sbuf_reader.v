@@ -1,0 +1,181 @@
+// Reader engine that replays part of a sector as aligned 8-sample beats.
+module sbuf_reader #(parameter RETURN_DEPTH = 4) (
+  input          core_clk,
+  input          rst_n,
+  // command port
+  input          cmd_valid,
+  output         cmd_ready,
+  input  [7:0]   cmd_tag,
+  input  [11:0]  cmd_offset,
+  input  [12:0]  cmd_length,
+  // data port
+  output         data_valid,
+  input          data_ready,
+  output [63:0]  data,
+  output [3:0]   data_count,
+  output         data_last,
+  output         data_error,
+  // table lookup
+  output         lk_req,
+  output [4:0]   lk_index,
+  input          lk_grant,
+  input          lk_data_valid,
+  input  [45:0]  lk_data,
+  // broadcast of the open entry
+  input          bc_valid,
+  input  [4:0]   bc_index,
+  input  [7:0]   bc_tag,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input          bc_open,
+  input          bc_closed,
+  input          bc_error,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  [12:0]  bc_start,
+  input  [12:0]  bc_length,
+  input  [8:0]   bc_commit,
+  // word requests, one bus per bank
+  output [3:0]   rq_valid,
+  output [43:0]  rq_addr,
+  output         rq_first,
+  // return queue heads, one per bank
+  input  [3:0]   rt_valid,
+  input  [511:0] rt_data,
+  output [3:0]   rt_pop
+);
+
+  // A retire shows as a broadcast for the entry with another tag, and the sector's own error
+  // bit never reaches a command, so bc_open, bc_error and entry bit 43 are not used.
+
+  // EAST COLUMN TO SPINE
+  wire        command_allow;
+  wire        command_new;
+  wire [7:0]  command_tag;
+  wire [11:0] command_offset;
+  wire [12:0] command_length;
+  wire        beat_valid;
+  wire [63:0] beat_data;
+  wire [3:0]  beat_count;
+  wire        beat_last;
+  wire        beat_error;
+  wire        beat_space;
+
+  // ISSUE TO ORDER RESTORE
+  wire        command_waiting;
+  wire        lookup_settled;
+  wire [1:0]  resolve_bank;
+  wire [12:0] resolve_left;
+  wire        resolve_error;
+  wire [1:0]  resolve_issued;
+  wire        issue_word;
+  wire        issue_done;
+  wire [1:0]  align_bank;
+  wire [3:0]  align_lane;
+
+  // EAST COLUMN
+  sbuf_reader_port u_port (
+    .core_clk       (core_clk),
+    .rst_n          (rst_n),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .cmd_tag        (cmd_tag),
+    .cmd_offset     (cmd_offset),
+    .cmd_length     (cmd_length),
+    .data_valid     (data_valid),
+    .data_ready     (data_ready),
+    .data           (data),
+    .data_count     (data_count),
+    .data_last      (data_last),
+    .data_error     (data_error),
+    .command_allow  (command_allow),
+    .command_new    (command_new),
+    .command_tag    (command_tag),
+    .command_offset (command_offset),
+    .command_length (command_length),
+    .beat_valid     (beat_valid),
+    .beat_data      (beat_data),
+    .beat_count     (beat_count),
+    .beat_last      (beat_last),
+    .beat_error     (beat_error),
+    .beat_space     (beat_space)
+  );
+
+  // LOOKUP AND ISSUE
+  sbuf_reader_issue #(
+    .RETURN_DEPTH (RETURN_DEPTH)
+  ) u_issue (
+    .core_clk        (core_clk),
+    .rst_n           (rst_n),
+    .command_new     (command_new),
+    .command_tag     (command_tag),
+    .command_offset  (command_offset),
+    .command_length  (command_length),
+    .lk_req          (lk_req),
+    .lk_index        (lk_index),
+    .lk_grant        (lk_grant),
+    .lk_data_valid   (lk_data_valid),
+    .lk_data         (lk_data),
+    .bc_valid        (bc_valid),
+    .bc_index        (bc_index),
+    .bc_tag          (bc_tag),
+    .bc_closed       (bc_closed),
+    .bc_start        (bc_start),
+    .bc_length       (bc_length),
+    .bc_commit       (bc_commit),
+    .rq_valid        (rq_valid),
+    .rq_addr         (rq_addr),
+    .rq_first        (rq_first),
+    .rt_pop          (rt_pop),
+    .command_waiting (command_waiting),
+    .lookup_settled  (lookup_settled),
+    .resolve_bank    (resolve_bank),
+    .resolve_left    (resolve_left),
+    .resolve_error   (resolve_error),
+    .resolve_issued  (resolve_issued),
+    .issue_word      (issue_word),
+    .issue_done      (issue_done)
+  );
+
+  // ORDER RESTORE
+  sbuf_reader_order #(
+    .RETURN_DEPTH (RETURN_DEPTH)
+  ) u_order (
+    .core_clk        (core_clk),
+    .rst_n           (rst_n),
+    .command_tag     (command_tag),
+    .command_offset  (command_offset),
+    .command_waiting (command_waiting),
+    .lookup_settled  (lookup_settled),
+    .resolve         (lk_data_valid),
+    .resolve_bank    (resolve_bank),
+    .resolve_left    (resolve_left),
+    .resolve_error   (resolve_error),
+    .resolve_issued  (resolve_issued),
+    .issue_word      (issue_word),
+    .issue_done      (issue_done),
+    .command_allow   (command_allow),
+    .bc_valid        (bc_valid),
+    .bc_index        (bc_index),
+    .bc_tag          (bc_tag),
+    .bc_closed       (bc_closed),
+    .bc_length       (bc_length),
+    .rt_valid        (rt_valid),
+    .rt_pop          (rt_pop),
+    .beat_space      (beat_space),
+    .beat_valid      (beat_valid),
+    .beat_count      (beat_count),
+    .beat_last       (beat_last),
+    .beat_error      (beat_error),
+    .align_bank      (align_bank),
+    .align_lane      (align_lane)
+  );
+
+  // BANK SELECT AND ALIGNER
+  sbuf_aligner u_aligner (
+    .head_data (rt_data),
+    .bank      (align_bank),
+    .lane      (align_lane),
+    .count     (beat_count),
+    .beat      (beat_data)
+  );
+
+endmodule

@@ -1,0 +1,107 @@
+// East-column command register and output buffer of one reader engine.
+module sbuf_reader_port (
+  input             core_clk,
+  input             rst_n,
+
+  // COMMAND PINS
+  input             cmd_valid,
+  output reg        cmd_ready,
+  input      [7:0]  cmd_tag,
+  input      [11:0] cmd_offset,
+  input      [12:0] cmd_length,
+
+  // DATA PINS
+  output reg        data_valid,
+  input             data_ready,
+  output reg [63:0] data,
+  output reg [3:0]  data_count,
+  output reg        data_last,
+  output reg        data_error,
+
+  // TO THE SPINE
+  input             command_allow,     // acceptance conditions held in the last cycle
+  output reg        command_new,       // a command was accepted at the last edge
+  output reg [7:0]  command_tag,
+  output reg [11:0] command_offset,
+  output reg [12:0] command_length,
+  input             beat_valid,
+  input      [63:0] beat_data,
+  input      [3:0]  beat_count,
+  input             beat_last,
+  input             beat_error,
+  output            beat_space
+);
+
+  // COMMAND REGISTER
+  // The fields hold until the next acceptance, which the spine allows only after the lookup.
+  wire accept = cmd_valid & cmd_ready;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      cmd_ready <= 1'b0;
+      command_new <= 1'b0;
+    end else begin
+      cmd_ready <= command_allow & ~accept;
+      command_new <= accept;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (accept) begin
+      command_tag <= cmd_tag;
+      command_offset <= cmd_offset;
+      command_length <= cmd_length;
+    end
+  end
+
+  // OUTPUT BUFFER
+  // The spine sends a beat only while the spare entry is empty, so data_ready reaches the pop
+  // logic through the spare valid flop alone.
+  reg        spare_valid;
+  reg [63:0] spare_data;
+  reg [3:0]  spare_count;
+  reg        spare_last;
+  reg        spare_error;
+
+  wire load = ~data_valid | data_ready;
+
+  assign beat_space = ~spare_valid;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      data_valid <= 1'b0;
+      data <= 64'd0;
+      data_count <= 4'd0;
+      data_last <= 1'b0;
+      data_error <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (load) begin
+      spare_valid <= 1'b0;
+      if (spare_valid) begin
+        data_valid <= 1'b1;
+        data <= spare_data;
+        data_count <= spare_count;
+        data_last <= spare_last;
+        data_error <= spare_error;
+      end else begin
+        data_valid <= beat_valid;
+        data <= beat_valid ? beat_data : 64'd0;
+        data_count <= beat_valid ? beat_count : 4'd0;
+        data_last <= beat_valid & beat_last;
+        data_error <= beat_valid & beat_error;
+      end
+    end else if (beat_valid) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (beat_valid & ~load) begin
+      spare_data <= beat_data;
+      spare_count <= beat_count;
+      spare_last <= beat_last;
+      spare_error <= beat_error;
+    end
+  end
+
+endmodule

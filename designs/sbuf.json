@@ -25,29 +25,87 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "smp_clk", "period_ns": 1.6667, "target_ns": 1.6667},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "smp_clk",
+      "period_ns": 1.6667,
+      "target_ns": 1.6667
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "smp_rst_n", "active": "low", "sync": false},
-    {"port": "apb_rst_n", "active": "low", "sync": false}
+    {
+      "port": "smp_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "sbuf_tb",
-    "files": ["model/sbuf_ref.sv", "tb/sbuf_tb.sv"],
-    "inc": ["tb", "model"],
+    "files": [
+      "model/sbuf_ref.sv",
+      "tb/sbuf_tb.sv"
+    ],
+    "inc": [
+      "tb",
+      "model"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=align",
+      "+test=follow",
+      "+test=retire",
+      "+test=sector",
+      "+test=apb",
+      "+test=short",
+      "+test=host",
+      "+test=reset",
+      "+test=reset_min",
+      "+test=random"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/sbuf_ref.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_32x46", "sbuf_bank"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_32x46",
+    "sbuf_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/sbuf/config.mk", "sdc": ["constraints/sbuf_func.sdc"]},
-  "goal": {"figure": "reader_samples_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/sbuf/config.mk",
+    "sdc": [
+      "constraints/sbuf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "reader_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -24,3 +24,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Partition port budgets. They split the top's core_clk paths by the
+# floorplan's distances, as the partition SDC states.
+[[timing.port]]
+name = ["wr_*", "rq_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["rt_valid*", "rt_data*", "rt_fill*"]
+modes = ["func"]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["rt_pop*"]
+modes = ["func"]
+input_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0

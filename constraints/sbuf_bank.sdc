@@ -61,7 +61,7 @@ set_load 10 [all_outputs]
 #
 #   ports               delay     top path                             partition path
 #   wr_*, rq_*, rst_n   in 550    spine register to the pin            pin to input register
-#   rt_valid, rt_data   out 560   pin to bank select, aligner, east    queue head and head mux
+#   rt_valid, rt_data,  out 560   pin to bank select, aligner, east    queue head and head mux
 #   rt_pop              in 700    rt_valid to reader pop and back      pop to queue pointer
 #
 # That leaves the partition 312 ps for its inputs, 302 ps for the return heads and 162 ps
@@ -88,7 +88,7 @@ set_input_delay {*}$outside -max $registered_in $registered_inputs
 set_input_delay {*}$outside -min 0 $registered_inputs
 
 # Return queue heads
-set return_outputs [get_ports {rt_valid[*] rt_data[*]}]
+set return_outputs [get_ports {rt_valid[*] rt_data[*] rt_fill[*]}]
 set_output_delay {*}$outside -max $return_out $return_outputs
 set_output_delay {*}$outside -min 0 $return_outputs
 

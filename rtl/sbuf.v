@@ -301,6 +301,10 @@ module sbuf (
     .lk_data         (lk_data)
   );
 
+  // RETURN QUEUE DEPTH
+  // The hardened banks are built with their own default, which is the same value.
+  localparam RETURN_DEPTH = 6;
+
   // READER TO BANK WIRING
   // Reader side buses are indexed [reader][bank] and bank side buses [bank][reader].
   wire [15:0]   reader_rq_valid;
@@ -309,12 +313,14 @@ module sbuf (
   wire [15:0]   reader_rt_pop;
   wire [15:0]   reader_rt_valid;
   wire [2047:0] reader_rt_data;
+  wire [15:0]   reader_rt_fill;
   wire [15:0]   bank_rq_valid;
   wire [175:0]  bank_rq_addr;
   wire [15:0]   bank_rq_first;
   wire [15:0]   bank_rt_pop;
   wire [15:0]   bank_rt_valid;
   wire [2047:0] bank_rt_data;
+  wire [15:0]   bank_rt_fill;
 
   genvar r;
   genvar b;
@@ -327,12 +333,15 @@ module sbuf (
         assign bank_rt_pop[4*b+r] = reader_rt_pop[4*r+b];
         assign reader_rt_valid[4*r+b] = bank_rt_valid[4*b+r];
         assign reader_rt_data[512*r+128*b +: 128] = bank_rt_data[512*b+128*r +: 128];
+        assign reader_rt_fill[4*r+b] = bank_rt_fill[4*b+r];
       end
     end
   endgenerate
 
   // READER 0
-  sbuf_reader u_reader0 (
+  sbuf_reader #(
+    .RETURN_DEPTH (RETURN_DEPTH)
+  ) u_reader0 (
     .core_clk      (core_clk),
     .rst_n         (core_rst_q2),
     .cmd_valid     (rd0_cmd_valid),
@@ -365,11 +374,14 @@ module sbuf (
     .rq_first      (reader_rq_first[0]),
     .rt_valid      (reader_rt_valid[3:0]),
     .rt_data       (reader_rt_data[511:0]),
-    .rt_pop        (reader_rt_pop[3:0])
+    .rt_pop        (reader_rt_pop[3:0]),
+    .rt_fill       (reader_rt_fill[3:0])
   );
 
   // READER 1
-  sbuf_reader u_reader1 (
+  sbuf_reader #(
+    .RETURN_DEPTH (RETURN_DEPTH)
+  ) u_reader1 (
     .core_clk      (core_clk),
     .rst_n         (core_rst_q2),
     .cmd_valid     (rd1_cmd_valid),
@@ -402,11 +414,14 @@ module sbuf (
     .rq_first      (reader_rq_first[1]),
     .rt_valid      (reader_rt_valid[7:4]),
     .rt_data       (reader_rt_data[1023:512]),
-    .rt_pop        (reader_rt_pop[7:4])
+    .rt_pop        (reader_rt_pop[7:4]),
+    .rt_fill       (reader_rt_fill[7:4])
   );
 
   // READER 2
-  sbuf_reader u_reader2 (
+  sbuf_reader #(
+    .RETURN_DEPTH (RETURN_DEPTH)
+  ) u_reader2 (
     .core_clk      (core_clk),
     .rst_n         (core_rst_q2),
     .cmd_valid     (rd2_cmd_valid),
@@ -439,11 +454,14 @@ module sbuf (
     .rq_first      (reader_rq_first[2]),
     .rt_valid      (reader_rt_valid[11:8]),
     .rt_data       (reader_rt_data[1535:1024]),
-    .rt_pop        (reader_rt_pop[11:8])
+    .rt_pop        (reader_rt_pop[11:8]),
+    .rt_fill       (reader_rt_fill[11:8])
   );
 
   // READER 3
-  sbuf_reader u_reader3 (
+  sbuf_reader #(
+    .RETURN_DEPTH (RETURN_DEPTH)
+  ) u_reader3 (
     .core_clk      (core_clk),
     .rst_n         (core_rst_q2),
     .cmd_valid     (rd3_cmd_valid),
@@ -476,7 +494,8 @@ module sbuf (
     .rq_first      (reader_rq_first[3]),
     .rt_valid      (reader_rt_valid[15:12]),
     .rt_data       (reader_rt_data[2047:1536]),
-    .rt_pop        (reader_rt_pop[15:12])
+    .rt_pop        (reader_rt_pop[15:12]),
+    .rt_fill       (reader_rt_fill[15:12])
   );
 
   // BANK 0
@@ -494,7 +513,8 @@ module sbuf (
     .rq_first (bank_rq_first[3:0]),
     .rt_valid (bank_rt_valid[3:0]),
     .rt_data  (bank_rt_data[511:0]),
-    .rt_pop   (bank_rt_pop[3:0])
+    .rt_pop   (bank_rt_pop[3:0]),
+    .rt_fill  (bank_rt_fill[3:0])
   );
 
   // BANK 1
@@ -512,7 +532,8 @@ module sbuf (
     .rq_first (bank_rq_first[7:4]),
     .rt_valid (bank_rt_valid[7:4]),
     .rt_data  (bank_rt_data[1023:512]),
-    .rt_pop   (bank_rt_pop[7:4])
+    .rt_pop   (bank_rt_pop[7:4]),
+    .rt_fill  (bank_rt_fill[7:4])
   );
 
   // BANK 2
@@ -530,7 +551,8 @@ module sbuf (
     .rq_first (bank_rq_first[11:8]),
     .rt_valid (bank_rt_valid[11:8]),
     .rt_data  (bank_rt_data[1535:1024]),
-    .rt_pop   (bank_rt_pop[11:8])
+    .rt_pop   (bank_rt_pop[11:8]),
+    .rt_fill  (bank_rt_fill[11:8])
   );
 
   // BANK 3
@@ -548,7 +570,8 @@ module sbuf (
     .rq_first (bank_rq_first[15:12]),
     .rt_valid (bank_rt_valid[15:12]),
     .rt_data  (bank_rt_data[2047:1536]),
-    .rt_pop   (bank_rt_pop[15:12])
+    .rt_pop   (bank_rt_pop[15:12]),
+    .rt_fill  (bank_rt_fill[15:12])
   );
 
 endmodule

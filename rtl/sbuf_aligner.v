@@ -1,21 +1,19 @@
 // Bank select and byte aligner beside the issue logic of one reader engine.
 module sbuf_aligner (
   input  [511:0] head_data,     // bank b head word in bits 128*b+127:128*b
-  input  [1:0]   bank,          // bank of the word that holds the first sample
-  input  [3:0]   lane,          // first sample inside that word
+  input  [3:0]   low,           // bank of the current word, first sample in its low half
+  input  [3:0]   high,          // bank of the current word, first sample in its high half
+  input  [2:0]   shift,         // first sample inside that half
   input  [3:0]   count,
   output [63:0]  beat
 );
 
   // BANK SELECT AND EIGHT-SAMPLE SHIFT
   // The shift by eight is folded into the bank select, which keeps the 4:1 select off the
-  // full 128-bit word. With lane[3] set, window byte i is current byte i+8 below 8 and
-  // next-word byte i-8 from 8 up. A beat that starts at sample 15 ends at sample 6 of the
-  // next word, so 15 window bytes are enough.
-  wire [3:0] current_pick = 4'b0001 << bank;
-  wire [3:0] low_pick = current_pick & {4{~lane[3]}};
-  wire [3:0] high_pick = current_pick & {4{lane[3]}};
-  wire [3:0] next_pick = {high_pick[2:0], high_pick[3]};
+  // full 128-bit word. With the first sample in the high half, window byte i is current byte
+  // i+8 below 8 and next-word byte i-8 from 8 up. A beat that starts at sample 15 ends at
+  // sample 6 of the next word, so 15 window bytes are enough.
+  wire [3:0] next = {high[2:0], high[3]};
 
   reg [119:0] window;
   integer     i;
@@ -25,20 +23,20 @@ module sbuf_aligner (
     window = 120'd0;
     for (b = 0; b < 4; b = b + 1) begin
       for (i = 0; i < 8; i = i + 1) begin
-        window[8*i +: 8] = window[8*i +: 8] | ({8{low_pick[b]}} & head_data[128*b + 8*i +: 8]);
-        window[8*i +: 8] = window[8*i +: 8] | ({8{high_pick[b]}} & head_data[128*b + 8*i + 64 +: 8]);
+        window[8*i +: 8] = window[8*i +: 8] | ({8{low[b]}} & head_data[128*b + 8*i +: 8]);
+        window[8*i +: 8] = window[8*i +: 8] | ({8{high[b]}} & head_data[128*b + 8*i + 64 +: 8]);
       end
       for (i = 8; i < 15; i = i + 1) begin
-        window[8*i +: 8] = window[8*i +: 8] | ({8{low_pick[b]}} & head_data[128*b + 8*i +: 8]);
-        window[8*i +: 8] = window[8*i +: 8] | ({8{next_pick[b]}} & head_data[128*b + 8*i - 64 +: 8]);
+        window[8*i +: 8] = window[8*i +: 8] | ({8{low[b]}} & head_data[128*b + 8*i +: 8]);
+        window[8*i +: 8] = window[8*i +: 8] | ({8{next[b]}} & head_data[128*b + 8*i - 64 +: 8]);
       end
     end
   end
 
   // FINE SHIFT
-  wire [87:0] shift_four = lane[2] ? window[119:32] : window[87:0];
-  wire [71:0] shift_two = lane[1] ? shift_four[87:16] : shift_four[71:0];
-  wire [63:0] shift_one = lane[0] ? shift_two[71:8] : shift_two[63:0];
+  wire [87:0] shift_four = shift[2] ? window[119:32] : window[87:0];
+  wire [71:0] shift_two = shift[1] ? shift_four[87:16] : shift_four[71:0];
+  wire [63:0] shift_one = shift[0] ? shift_two[71:8] : shift_two[63:0];
 
   // LANE MASK
   genvar k;

@@ -1,5 +1,5 @@
 // Bank partition of the sample store: eight SRAM macros shared by one writer and four readers.
-module sbuf_bank #(parameter RETURN_DEPTH = 4) (
+module sbuf_bank #(parameter RETURN_DEPTH = 6) (
   input          core_clk,
   input          rst_n,          // synchronous, registered once inside
   input          scan_en,
@@ -13,7 +13,8 @@ module sbuf_bank #(parameter RETURN_DEPTH = 4) (
   input  [3:0]   rq_first,       // first request of a command
   output [3:0]   rt_valid,       // head of reader r's return queue holds a word
   output [511:0] rt_data,        // reader r's head word: rt_data[128*r+127:128*r]
-  input  [3:0]   rt_pop          // reader r takes its head word this cycle
+  input  [3:0]   rt_pop,         // reader r takes its head word this cycle
+  output [3:0]   rt_fill         // a word enters reader r's return queue at the next edge
 );
 
 localparam COUNT_WIDTH = $clog2(RETURN_DEPTH + 1);
@@ -244,7 +245,8 @@ generate
       .port1_word  (port1_word),
       .rt_pop      (rt_pop[r]),
       .rt_valid    (rt_valid[r]),
-      .rt_data     (rt_data[128*r +: 128])
+      .rt_data     (rt_data[128*r +: 128]),
+      .rt_fill     (rt_fill[r])
     );
   end
 endgenerate

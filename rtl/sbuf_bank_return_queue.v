@@ -1,6 +1,6 @@
 // Return queue of one reader in a bank, one clock-gated word per entry.
 module sbuf_bank_return_queue #(
-  parameter DEPTH = 4
+  parameter DEPTH = 6
 ) (
   input          core_clk,
   input          reset,
@@ -11,12 +11,14 @@ module sbuf_bank_return_queue #(
   input  [127:0] port1_word,
   input          rt_pop,
   output         rt_valid,
-  output [127:0] rt_data
+  output [127:0] rt_data,
+  output reg     rt_fill        // high while a word is on its way into an entry
 );
 
 // ENTRY ALLOCATION
 // An entry is taken at the grant edge and filled at the next one, when the word leaves the
-// macro. The reader's credits keep the taken entries within DEPTH.
+// macro. The reader's credits keep the taken entries within DEPTH. rt_fill is a copy of the
+// OR of the load flops, so that the pin is driven by a register.
 reg [DEPTH-1:0] tail;
 reg [DEPTH-1:0] load;
 reg             from_port1;
@@ -25,8 +27,10 @@ always @(posedge core_clk) begin
   if (reset) begin
     tail <= {{(DEPTH-1){1'b0}}, 1'b1};
     load <= {DEPTH{1'b0}};
+    rt_fill <= 1'b0;
   end else begin
     load <= {DEPTH{grant}} & tail;
+    rt_fill <= grant;
     if (grant)
       tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
   end

@@ -1,5 +1,5 @@
 // Reader engine that replays part of a sector as aligned 8-sample beats.
-module sbuf_reader #(parameter RETURN_DEPTH = 4) (
+module sbuf_reader #(parameter RETURN_DEPTH = 6) (
   input          core_clk,
   input          rst_n,
   // command port
@@ -40,14 +40,17 @@ module sbuf_reader #(parameter RETURN_DEPTH = 4) (
   // return queue heads, one per bank
   input  [3:0]   rt_valid,
   input  [511:0] rt_data,
-  output [3:0]   rt_pop
+  output [3:0]   rt_pop,
+  input  [3:0]   rt_fill          // bank b writes a word into this reader's queue at the next edge
 );
 
   // A retire shows as a broadcast for the entry with another tag, and the sector's own error
   // bit never reaches a command, so bc_open, bc_error and entry bit 43 are not used.
 
   // EAST COLUMN TO SPINE
-  wire        command_allow;
+  wire        allow_idle;
+  wire        allow_behind;
+  wire [2:0]  allow_beats;
   wire        command_new;
   wire [7:0]  command_tag;
   wire [11:0] command_offset;
@@ -61,15 +64,18 @@ module sbuf_reader #(parameter RETURN_DEPTH = 4) (
 
   // ISSUE TO ORDER RESTORE
   wire        command_waiting;
-  wire        lookup_settled;
+  wire [13:0] command_end;
   wire [1:0]  resolve_bank;
-  wire [12:0] resolve_left;
-  wire        resolve_error;
+  wire        resolve_ok;
+  wire        resolve_over;
+  wire [12:0] resolve_length;
   wire [1:0]  resolve_issued;
   wire        issue_word;
   wire        issue_done;
-  wire [1:0]  align_bank;
-  wire [3:0]  align_lane;
+  wire        words_arrived;
+  wire [3:0]  align_low;
+  wire [3:0]  align_high;
+  wire [2:0]  align_shift;
 
   // EAST COLUMN
   sbuf_reader_port u_port (
@@ -86,7 +92,9 @@ module sbuf_reader #(parameter RETURN_DEPTH = 4) (
     .data_count     (data_count),
     .data_last      (data_last),
     .data_error     (data_error),
-    .command_allow  (command_allow),
+    .allow_idle     (allow_idle),
+    .allow_behind   (allow_behind),
+    .allow_beats    (allow_beats),
     .command_new    (command_new),
     .command_tag    (command_tag),
     .command_offset (command_offset),
@@ -125,14 +133,17 @@ module sbuf_reader #(parameter RETURN_DEPTH = 4) (
     .rq_addr         (rq_addr),
     .rq_first        (rq_first),
     .rt_pop          (rt_pop),
+    .rt_fill         (rt_fill),
     .command_waiting (command_waiting),
-    .lookup_settled  (lookup_settled),
+    .command_end     (command_end),
     .resolve_bank    (resolve_bank),
-    .resolve_left    (resolve_left),
-    .resolve_error   (resolve_error),
+    .resolve_ok      (resolve_ok),
+    .resolve_over    (resolve_over),
+    .resolve_length  (resolve_length),
     .resolve_issued  (resolve_issued),
     .issue_word      (issue_word),
-    .issue_done      (issue_done)
+    .issue_done      (issue_done),
+    .words_arrived   (words_arrived)
   );
 
   // ORDER RESTORE
@@ -143,16 +154,21 @@ module sbuf_reader #(parameter RETURN_DEPTH = 4) (
     .rst_n           (rst_n),
     .command_tag     (command_tag),
     .command_offset  (command_offset),
+    .command_length  (command_length),
+    .command_end     (command_end),
     .command_waiting (command_waiting),
-    .lookup_settled  (lookup_settled),
     .resolve         (lk_data_valid),
     .resolve_bank    (resolve_bank),
-    .resolve_left    (resolve_left),
-    .resolve_error   (resolve_error),
+    .resolve_ok      (resolve_ok),
+    .resolve_over    (resolve_over),
+    .resolve_length  (resolve_length),
     .resolve_issued  (resolve_issued),
     .issue_word      (issue_word),
     .issue_done      (issue_done),
-    .command_allow   (command_allow),
+    .words_arrived   (words_arrived),
+    .allow_idle      (allow_idle),
+    .allow_behind    (allow_behind),
+    .allow_beats     (allow_beats),
     .bc_valid        (bc_valid),
     .bc_index        (bc_index),
     .bc_tag          (bc_tag),
@@ -165,15 +181,17 @@ module sbuf_reader #(parameter RETURN_DEPTH = 4) (
     .beat_count      (beat_count),
     .beat_last       (beat_last),
     .beat_error      (beat_error),
-    .align_bank      (align_bank),
-    .align_lane      (align_lane)
+    .align_low       (align_low),
+    .align_high      (align_high),
+    .align_shift     (align_shift)
   );
 
   // BANK SELECT AND ALIGNER
   sbuf_aligner u_aligner (
     .head_data (rt_data),
-    .bank      (align_bank),
-    .lane      (align_lane),
+    .low       (align_low),
+    .high      (align_high),
+    .shift     (align_shift),
     .count     (beat_count),
     .beat      (beat_data)
   );

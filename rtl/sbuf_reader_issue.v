@@ -1,6 +1,6 @@
 // Table lookup, word request issue and bank credits of one reader engine.
 module sbuf_reader_issue #(
-  parameter RETURN_DEPTH = 4
+  parameter RETURN_DEPTH = 6
 ) (
   input             core_clk,
   input             rst_n,
@@ -34,45 +34,70 @@ module sbuf_reader_issue #(
   output     [43:0] rq_addr,
   output reg        rq_first,
   input      [3:0]  rt_pop,
+  input      [3:0]  rt_fill,
 
   // TO THE ORDER RESTORE
   output            command_waiting,   // accepted, lookup not yet answered
-  output            lookup_settled,    // an acceptance now cannot wait for the lookup spacing
+  output reg [13:0] command_end,       // offset plus length
   output     [1:0]  resolve_bank,
-  output     [12:0] resolve_left,
-  output            resolve_error,
+  output            resolve_ok,
+  output            resolve_over,      // runs past the end of a closed sector
+  output     [12:0] resolve_length,
   output     [1:0]  resolve_issued,
   output            issue_word,
-  output            issue_done
+  output            issue_done,
+  output            words_arrived      // no request of this reader is on its way to a queue
 );
 
   // LOOKUP PORT
-  reg       command_pending;
-  reg       lookup_wait;
-  reg [2:0] lookup_gap;
+  // The order restore accepts the next command only after this one has left the lookup stage,
+  // so the lookups of one reader are always at least five cycles apart.
+  reg command_pending;
+  reg lookup_wait;
 
   wire lookup_start = lk_req & lk_grant;
 
   assign command_waiting = command_new | command_pending;
-  assign lk_req = command_waiting & ~lookup_wait & (lookup_gap == 3'd0);
+  assign lk_req = command_waiting & ~lookup_wait;
   assign lk_index = command_tag[4:0];
-
-  // A command accepted through the registered cmd_ready arrives two edges after this reads
-  // true, so a gap of 2 lets its lookup start in its first cycle.
-  assign lookup_settled = (lookup_gap <= 3'd2);
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
       command_pending <= 1'b0;
       lookup_wait <= 1'b0;
-      lookup_gap <= 3'd0;
     end else begin
       command_pending <= command_waiting & ~lk_data_valid;
       lookup_wait <= (lookup_wait & ~lk_data_valid) | lookup_start;
-      if (lookup_start)
-        lookup_gap <= 3'd4;
-      else if (lookup_gap != 3'd0)
-        lookup_gap <= lookup_gap - 3'd1;
+    end
+  end
+
+  // COMMAND PRECOMPUTE
+  // The table answers two edges after acceptance at the earliest, so everything that depends
+  // on the command alone is registered once and meets the entry as a flop output.
+  reg [7:0] command_last;              // last word of the command inside the sector
+  reg       command_beyond;            // the command reaches past the largest sector
+  reg       command_spans;             // the first beat reaches into the second word
+  reg       command_empty;
+  reg [8:0] second_word;               // first word plus one
+  reg [8:0] third_word;                // first word plus two
+
+  wire [13:0] end_next = {2'b00, command_offset} + {1'b0, command_length};
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [13:0] final_next = end_next - 14'd1;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [7:0]  last_next = (final_next[13:12] != 2'b00) ? 8'hff : final_next[11:4];
+  wire [8:0]  first_word = {1'b0, command_offset[11:4]};
+  wire [8:0]  second_next = first_word + 9'd1;
+
+  always @(posedge core_clk) begin
+    if (command_new) begin
+      command_end <= end_next;
+      command_last <= last_next;
+      command_beyond <= (final_next[13:12] != 2'b00);
+      command_spans <= (command_offset[3:0] >= 4'd9) & (second_next <= {1'b0, last_next});
+      second_word <= second_next;
+      third_word <= first_word + 9'd2;
+      command_empty <= (command_length == 13'd0);
     end
   end
 
@@ -87,145 +112,23 @@ module sbuf_reader_issue #(
   wire [8:0]  entry_commit = merge ? bc_commit : lk_data[8:0];
 
   // COMMAND CHECKS
-  wire [13:0] command_end = {2'b00, command_offset} + {1'b0, command_length};
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [13:0] command_final = command_end - 14'd1;
-  /* verilator lint_on UNUSEDSIGNAL */
-  wire [7:0]  command_last = (command_final[13:12] != 2'b00) ? 8'hff : command_final[11:4];
-  wire        tag_match = entry_valid & (entry_tag == command_tag);
-  wire        length_zero = (command_length == 13'd0);
-  wire        past_end = entry_closed & ({1'b0, command_offset} >= entry_length);
-  wire        runs_over = entry_closed & (command_end > {1'b0, entry_length});
-  wire        command_ok = tag_match & ~length_zero & ~past_end;
-  wire [12:0] sector_left = entry_length - {1'b0, command_offset};
+  wire tag_match = entry_valid & (entry_tag == command_tag);
+  wire past_end = entry_closed & ({1'b0, command_offset} >= entry_length);
+  wire command_ok = tag_match & ~command_empty & ~past_end;
 
-  assign resolve_left = ~command_ok ? 13'd0 : runs_over ? sector_left : command_length;
-  assign resolve_error = ~command_ok | runs_over;
-
-  // FIRST REQUEST
-  // A pair is sent only when the first beat reaches into the second word, and never past
-  // the command's last word or the commit point.
-  wire [3:0]  credit_ok;
-  wire [7:0]  first_word = command_offset[11:4];
-  wire [8:0]  second_word = {1'b0, first_word} + 9'd1;
-  wire [8:0]  third_word = {1'b0, first_word} + 9'd2;
-  wire [12:0] first_address = entry_start + {5'd0, first_word};
-  wire [12:0] second_address = entry_start + {4'd0, second_word};
-  wire [12:0] third_address = entry_start + {4'd0, third_word};
-  wire [1:0]  first_bank = first_address[1:0];
-  wire [1:0]  second_bank = first_bank + 2'd1;
-  wire        spans = (command_offset[3:0] >= 4'd9) & (second_word <= {1'b0, command_last});
-  wire        first_go = command_ok & ({1'b0, first_word} < entry_commit) & credit_ok[first_bank];
-  wire        second_go = first_go & spans & (second_word < entry_commit) & credit_ok[second_bank];
-
-  assign resolve_bank = first_bank;
-  assign resolve_issued = {second_go, first_go & ~second_go};
-
-  // ISSUE CONTEXT
-  // A close can put the command's first sample past the sector's end inside the partial last
-  // word, which is committed. The close is therefore not bypassed, and it stops the command
-  // when its first word is still unsent and lies past the final length.
-  reg        issue_active;
-  reg        issue_stopped;         // retired, or the sector closed before the first sample
-  reg        issue_closed;
-  reg        issue_first;           // the command's first word is still to be sent
-  reg [3:0]  issue_lane;            // first sample inside the first word
-  reg [4:0]  issue_index;
-  reg [7:0]  issue_tag;
-  reg [8:0]  issue_next;            // next word, as an offset inside the sector
-  reg [12:0] issue_address;
-  reg [7:0]  issue_last;
-  reg [8:0]  issue_commit;
-
-  wire       issue_hit = issue_active & bc_valid & (bc_index == issue_index);
-  wire       issue_same = issue_hit & (bc_tag == issue_tag);
-  wire       issue_close = issue_same & bc_closed;
-  wire       issue_past = issue_first & ({1'b0, issue_next[7:0], issue_lane} >= bc_length);
-  wire [8:0] commit_now = (issue_same & ~bc_closed) ? bc_commit : issue_commit;
-  wire       issue_more = (issue_next <= {1'b0, issue_last});
-  wire       go = issue_active & ~issue_stopped & issue_more & (issue_next < commit_now) & credit_ok[issue_address[1:0]];
-
-  assign issue_word = go & ~lk_data_valid;
-  assign issue_done = ~issue_active | issue_stopped | ~issue_more | (issue_closed & (issue_next >= issue_commit));
-
-  always @(posedge core_clk) begin
-    if (!rst_n) begin
-      issue_active <= 1'b0;
-      issue_stopped <= 1'b0;
-      issue_first <= 1'b0;
-      issue_address <= 13'd0;
-    end else if (lk_data_valid) begin
-      issue_active <= command_ok;
-      issue_stopped <= 1'b0;
-      issue_first <= ~first_go;
-      issue_address <= second_go ? third_address : first_go ? second_address : first_address;
-    end else begin
-      if ((issue_hit & ~issue_same) | (issue_close & issue_past))
-        issue_stopped <= 1'b1;
-      if (go) begin
-        issue_first <= 1'b0;
-        issue_address <= issue_address + 13'd1;
-      end
-    end
-  end
-
-  always @(posedge core_clk) begin
-    if (lk_data_valid) begin
-      issue_closed <= entry_closed;
-      issue_lane <= command_offset[3:0];
-      issue_index <= command_tag[4:0];
-      issue_tag <= command_tag;
-      issue_next <= second_go ? third_word : first_go ? second_word : {1'b0, first_word};
-      issue_last <= command_last;
-      issue_commit <= entry_commit;
-    end else begin
-      if (issue_same) begin
-        issue_closed <= bc_closed;
-        issue_commit <= bc_commit;
-      end
-      if (go)
-        issue_next <= issue_next + 9'd1;
-    end
-  end
-
-  // REQUEST REGISTERS
-  // Banks 1 to 3 always take the first word's address. Bank 0 differs only for a pair that
-  // wraps from bank 3, so it has its own register.
-  reg [10:0] request_address;
-  reg [10:0] wrap_address;
-
-  assign rq_addr = {request_address, request_address, request_address, wrap_address};
-
-  wire [3:0] first_request = ({3'd0, first_go} << first_bank) | ({3'd0, second_go} << second_bank);
-  wire [3:0] stream_request = {3'd0, go} << issue_address[1:0];
-  wire [3:0] request = lk_data_valid ? first_request : stream_request;
-
-  always @(posedge core_clk) begin
-    if (!rst_n) begin
-      rq_valid <= 4'd0;
-      rq_first <= 1'b0;
-    end else begin
-      rq_valid <= request;
-      rq_first <= lk_data_valid ? first_go : go & issue_first;
-    end
-  end
-
-  always @(posedge core_clk) begin
-    if (lk_data_valid) begin
-      request_address <= first_address[12:2];
-      wrap_address <= second_address[12:2];
-    end else begin
-      request_address <= issue_address[12:2];
-      wrap_address <= issue_address[12:2];
-    end
-  end
+  assign resolve_ok = command_ok;
+  assign resolve_over = entry_closed & (command_end > {1'b0, entry_length});
+  assign resolve_length = entry_length;
 
   // BANK CREDITS
-  // Credits come back one cycle after the pop, which keeps the pop logic off this path.
+  // A request is charged when it leaves the request register and a pop is credited one
+  // cycle after it, so the credit check reads flops only. The late charge is never seen,
+  // because two requests of one reader never go to the same bank in consecutive cycles.
   localparam CREDIT_WIDTH = $clog2(RETURN_DEPTH + 1);
   localparam [31:0] CREDIT_FULL = RETURN_DEPTH;
 
-  reg [3:0] popped;
+  reg  [3:0] popped;
+  wire [3:0] credit_ok;
 
   always @(posedge core_clk) begin
     if (!rst_n)
@@ -245,9 +148,164 @@ module sbuf_reader_issue #(
         if (!rst_n)
           credit <= CREDIT_FULL[CREDIT_WIDTH-1:0];
         else
-          credit <= credit - {{(CREDIT_WIDTH-1){1'b0}}, request[k]} + {{(CREDIT_WIDTH-1){1'b0}}, popped[k]};
+          credit <= credit - {{(CREDIT_WIDTH-1){1'b0}}, rq_valid[k]} + {{(CREDIT_WIDTH-1){1'b0}}, popped[k]};
       end
     end
   endgenerate
+
+  // FIRST REQUEST
+  // A pair is sent only when the first beat reaches into the second word, and never past
+  // the command's last word or the commit point. The credits are rotated by the first word
+  // ahead of the table data, and the commit compare is made on the table word and on the
+  // broadcast side by side, so that neither waits behind the merge select. The second word
+  // fits when the first does and is not the last committed one.
+  wire [1:0]  first_bank = entry_start[1:0] + first_word[1:0];
+  wire [1:0]  second_bank = first_bank + 2'd1;
+  wire [3:0]  credit_first = (credit_ok >> first_word[1:0]) | (credit_ok << (3'd4 - {1'b0, first_word[1:0]}));
+  wire [3:0]  credit_second = {credit_first[0], credit_first[3:1]};
+  wire        table_committed = (first_word < lk_data[8:0]);
+  wire        broadcast_committed = (first_word < bc_commit);
+  wire        first_committed = merge ? broadcast_committed : table_committed;
+  wire        first_is_last = (entry_commit == second_word);
+  wire        first_fits = first_committed & credit_first[entry_start[1:0]];
+  wire        second_fits = command_spans & ~first_is_last & credit_second[entry_start[1:0]];
+  // Behind the commit check, an offset past the end of a closed sector can only lie in its
+  // partial last word, since a closed entry commits exactly ceil(length / 16) words. The
+  // request decision checks that case alone, which needs no full-width compare.
+  wire        tail_past = entry_closed & first_is_last & (entry_length[3:0] != 4'd0) & (command_offset[3:0] >= entry_length[3:0]);
+  wire        first_go = tag_match & ~command_empty & ~tail_past & first_fits;
+  wire        second_go = first_go & second_fits;
+
+  // The counts below ignore the checks, because a failed command is never issued and the
+  // order restore drops its count.
+  assign resolve_bank = first_bank;
+  assign resolve_issued = {first_fits & second_fits, first_fits & ~second_fits};
+
+  // ISSUE CONTEXT
+  // A close can put the command's first sample past the sector's end inside the partial last
+  // word, which is committed. The close is therefore not bypassed, and it stops the command
+  // when its first word is still unsent and lies past the final length.
+  reg        issue_active;
+  reg        issue_stopped;         // retired, or the sector closed before the first sample
+  reg        issue_closed;
+  reg        issue_first;           // the command's first word is still to be sent
+  reg [3:0]  issue_lane;            // first sample inside the first word
+  reg [4:0]  issue_index;
+  reg [7:0]  issue_tag;
+  reg [12:0] issue_start;
+  reg [8:0]  issue_next;            // next word, as an offset inside the sector
+  reg [7:0]  issue_last;
+  reg        issue_beyond;
+  reg [8:0]  issue_commit;
+
+  wire [1:0]  stream_bank = issue_start[1:0] + issue_next[1:0];
+  wire        issue_hit = issue_active & bc_valid & (bc_index == issue_index);
+  wire        issue_same = issue_hit & (bc_tag == issue_tag);
+  wire        issue_close = issue_same & bc_closed;
+  wire        issue_past = issue_first & ({1'b0, issue_next[7:0], issue_lane} >= bc_length);
+  wire [8:0]  commit_now = (issue_same & ~bc_closed) ? bc_commit : issue_commit;
+  wire        issue_more = (issue_next <= {1'b0, issue_last});
+  wire        go = issue_active & ~issue_stopped & issue_more & (issue_next < commit_now) & credit_ok[stream_bank];
+
+  assign issue_word = go & ~lk_data_valid;
+  // A command that reaches past word 255 of an open sector is done only at the close, since
+  // it still expects samples that the writer will never add.
+  assign issue_done = ~issue_active | issue_stopped | (~issue_more & (issue_closed | ~issue_beyond)) | (issue_closed & (issue_next >= issue_commit));
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      issue_active <= 1'b0;
+      issue_stopped <= 1'b0;
+      issue_first <= 1'b0;
+    end else if (lk_data_valid) begin
+      issue_active <= command_ok;
+      issue_stopped <= 1'b0;
+      issue_first <= ~first_fits;
+    end else begin
+      if ((issue_hit & ~issue_same) | (issue_close & issue_past))
+        issue_stopped <= 1'b1;
+      if (go)
+        issue_first <= 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (lk_data_valid) begin
+      issue_closed <= entry_closed;
+      issue_lane <= command_offset[3:0];
+      issue_index <= command_tag[4:0];
+      issue_tag <= command_tag;
+      issue_start <= entry_start;
+      issue_next <= ~first_fits ? first_word : second_fits ? third_word : second_word;
+      issue_last <= command_last;
+      issue_beyond <= command_beyond;
+      issue_commit <= entry_commit;
+    end else begin
+      if (issue_same) begin
+        issue_closed <= bc_closed;
+        issue_commit <= bc_commit;
+      end
+      if (go)
+        issue_next <= issue_next + 9'd1;
+    end
+  end
+
+  // REQUEST REGISTERS
+  // Banks 1 to 3 always take the first word's address. Bank 0 differs only for a pair that
+  // wraps from bank 3, so it has its own register.
+  reg [10:0] request_address;
+  reg [10:0] wrap_address;
+
+  assign rq_addr = {request_address, request_address, request_address, wrap_address};
+
+  // The adders serve the first request and the stream, with their operands picked ahead.
+  wire [12:0] address_base = lk_data_valid ? entry_start : issue_start;
+  wire [8:0]  address_word = lk_data_valid ? first_word : issue_next;
+  wire [8:0]  address_wrap = lk_data_valid ? second_word : issue_next;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [12:0] request_word = address_base + {4'd0, address_word};
+  wire [12:0] wrap_word = address_base + {4'd0, address_wrap};
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [3:0]  first_request = ({4{first_go}} & (4'b0001 << first_bank)) | ({4{second_go}} & (4'b0001 << second_bank));
+  wire [3:0]  stream_request = {4{issue_word}} & (4'b0001 << stream_bank);
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      rq_valid <= 4'd0;
+      rq_first <= 1'b0;
+    end else begin
+      rq_valid <= lk_data_valid ? first_request : stream_request;
+      rq_first <= lk_data_valid ? first_go : issue_word & issue_first;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    request_address <= request_word[12:2];
+    wrap_address <= wrap_word[12:2];
+  end
+
+  // WORDS ON THEIR WAY
+  // A bank raises rt_fill in the cycle before the word is written into the return queue,
+  // so a count reads zero from the edge at which the last word is in its queue.
+  localparam FLIGHT_WIDTH = $clog2(RETURN_DEPTH + 1);
+
+  wire [3:0] flight_zero;
+
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : flight
+      reg [FLIGHT_WIDTH-1:0] count;
+
+      assign flight_zero[k] = (count == {FLIGHT_WIDTH{1'b0}});
+
+      always @(posedge core_clk) begin
+        if (!rst_n)
+          count <= {FLIGHT_WIDTH{1'b0}};
+        else
+          count <= count + {{(FLIGHT_WIDTH-1){1'b0}}, rq_valid[k]} - {{(FLIGHT_WIDTH-1){1'b0}}, rt_fill[k]};
+      end
+    end
+  endgenerate
+
+  assign words_arrived = (flight_zero == 4'b1111) & (rq_valid == 4'd0);
 
 endmodule

@@ -1,6 +1,6 @@
 // Order restore, beat control and command acceptance of one reader engine.
 module sbuf_reader_order #(
-  parameter RETURN_DEPTH = 4
+  parameter RETURN_DEPTH = 6
 ) (
   input         core_clk,
   input         rst_n,
@@ -8,16 +8,23 @@ module sbuf_reader_order #(
   // COMMAND AND LOOKUP
   input  [7:0]  command_tag,
   input  [11:0] command_offset,
+  input  [12:0] command_length,
+  input  [13:0] command_end,
   input         command_waiting,
-  input         lookup_settled,
   input         resolve,
   input  [1:0]  resolve_bank,
-  input  [12:0] resolve_left,
-  input         resolve_error,
+  input         resolve_ok,
+  input         resolve_over,
+  input  [12:0] resolve_length,
   input  [1:0]  resolve_issued,
   input         issue_word,
   input         issue_done,
-  output        command_allow,
+  input         words_arrived,
+
+  // ACCEPTANCE
+  output        allow_idle,         // no command held
+  output        allow_behind,       // the current command lets one more queue behind it
+  output [2:0]  allow_beats,        // at most 7, 8 or 9 beats of it still to form
 
   // BROADCAST
   input         bc_valid,
@@ -36,11 +43,71 @@ module sbuf_reader_order #(
   output [3:0]  beat_count,
   output        beat_last,
   output        beat_error,
-  output [1:0]  align_bank,
-  output [3:0]  align_lane
+  output reg [3:0] align_low,      // bank of the current word, next sample in its low half
+  output reg [3:0] align_high,     // the same with the next sample in its high half
+  output reg [2:0] align_shift     // next sample inside that half
 );
 
-  localparam PENDING_WIDTH = $clog2(4 * RETURN_DEPTH + 1);
+  // The word counts wrap, and only their difference is used, which is at most 4 * RETURN_DEPTH.
+  localparam COUNT_WIDTH = $clog2(4 * RETURN_DEPTH + 1);
+
+  // LOOKUP STAGE
+  // The lookup result rests here for one cycle, which keeps the length arithmetic off the
+  // table read path. A context is loaded from it at edge 3, two edges before the first
+  // word can reach its head.
+  reg        stage_valid;
+  reg        stage_ok;
+  reg        stage_over;
+  reg [1:0]  stage_bank;
+  reg [1:0]  stage_issued;
+  reg [12:0] stage_length;
+
+  always @(posedge core_clk) begin
+    if (!rst_n)
+      stage_valid <= 1'b0;
+    else
+      stage_valid <= resolve;
+  end
+
+  always @(posedge core_clk) begin
+    if (resolve) begin
+      stage_ok <= resolve_ok;
+      stage_over <= resolve_over;
+      stage_bank <= resolve_bank;
+      stage_issued <= resolve_issued;
+      stage_length <= resolve_length;
+    end
+  end
+
+  // An entry that was open at the lookup can close during the stage cycle. A closed entry
+  // never sees another broadcast with its own tag.
+  wire        stage_hit = stage_valid & bc_valid & (bc_index == command_tag[4:0]);
+  wire        stage_same = stage_hit & (bc_tag == command_tag);
+  wire        stage_short = stage_same & bc_closed & ({1'b0, bc_length} < command_end);
+  wire [13:0] stage_room_raw = {1'b0, bc_length} - {2'b00, command_offset};
+  wire        stage_before = stage_room_raw[13];      // the close lies before the offset
+  reg  [12:0] stage_left;
+  reg  [13:0] stage_end;
+
+  always @* begin
+    if (!stage_ok) begin
+      stage_left = 13'd0;
+      stage_end = {2'b00, command_offset};
+    end else if (stage_over) begin
+      stage_left = stage_length - {1'b0, command_offset};
+      stage_end = {1'b0, stage_length};
+    end else if (stage_short) begin
+      stage_left = stage_before ? 13'd0 : stage_room_raw[12:0];
+      stage_end = stage_before ? {2'b00, command_offset} : {1'b0, bc_length};
+    end else begin
+      stage_left = command_length;
+      stage_end = command_end;
+    end
+  end
+
+  wire                   stage_error = ~stage_ok | stage_over | stage_short;
+  wire [COUNT_WIDTH-1:0] stage_issued_wide = {{(COUNT_WIDTH-2){1'b0}}, stage_issued};
+  wire [COUNT_WIDTH-1:0] stage_requested = stage_ok ? stage_issued_wide + {{(COUNT_WIDTH-1){1'b0}}, issue_word} : {COUNT_WIDTH{1'b0}};
 
   // CURRENT COMMAND
   reg                     current_active;
@@ -52,7 +119,10 @@ module sbuf_reader_order #(
   reg [3:0]               current_lane;       // next sample inside that word
   reg [12:0]              current_position;   // next sample inside the sector
   reg [12:0]              current_left;       // samples still to deliver
-  reg [PENDING_WIDTH-1:0] current_pending;    // words requested and not yet popped
+  reg                     current_few;        // left is 8 or less
+  reg [13:0]              current_end;        // position plus left
+  reg [COUNT_WIDTH-1:0]   current_requested;  // words requested for it
+  reg [COUNT_WIDTH-1:0]   current_popped;     // words taken from the heads
 
   // QUEUED COMMAND
   reg                     queued_valid;
@@ -63,12 +133,13 @@ module sbuf_reader_order #(
   reg [1:0]               queued_bank;
   reg [12:0]              queued_position;
   reg [12:0]              queued_left;
-  reg [PENDING_WIDTH-1:0] queued_pending;
+  reg [13:0]              queued_end;
+  reg [COUNT_WIDTH-1:0]   queued_requested;
 
   // BEAT DECISION
   // Only the head valid bits arrive late. Everything else comes from flops, and each bank's
   // pop is a short term of its own head valid and its neighbour's.
-  wire       few = (current_left <= 13'd8);
+  wire       few = current_few;
   wire [3:0] size = few ? current_left[3:0] : 4'd8;
   wire [4:0] span = {1'b0, current_lane} + {1'b0, size};
   wire       needs_next = (span > 5'd16);
@@ -78,19 +149,19 @@ module sbuf_reader_order #(
   wire [3:0] valid_above = {rt_valid[0], rt_valid[3:1]};     // bank b+1 at position b
   wire [3:0] valid_below = {rt_valid[2:0], rt_valid[3]};     // bank b-1 at position b
   wire [3:0] complete = rt_valid & (valid_above | {4{~needs_next}});
-  wire       drained = (current_pending == {PENDING_WIDTH{1'b0}});
+  wire       drained = (current_requested == current_popped);
   wire       data_mode = current_active & ~current_retired & (current_left != 13'd0);
   wire       error_mode = current_active & (current_retired ? drained : (current_left == 13'd0));
   wire       discarding = current_active & current_retired & ~drained;
   wire       take = data_mode & beat_space;
-  wire       take_current = take & (span[4] | few);
-  wire       take_next = take & few & needs_next;
+  wire       pop_current = span[4] | few;        // a data beat ends the current word
+  wire       pop_next = few & needs_next;         // and the next one with it
+  wire       take_current = take & pop_current;
+  wire       take_next = take & pop_next;
   wire       data_fire = take & ((current_pick & complete) != 4'd0);
   wire       error_fire = error_mode & beat_space;
   wire       discard = discarding & ((current_pick & rt_valid) != 4'd0);
   wire       finish = error_fire | (data_fire & few);
-  wire       pop_current = (data_fire & (span[4] | few)) | discard;
-  wire       pop_next = data_fire & few & needs_next;
   wire       transfer = queued_valid & (finish | ~current_active);
 
   assign rt_pop = (current_pick & ((complete & {4{take_current}}) | (rt_valid & {4{discarding}}))) | (next_pick & rt_valid & valid_below & {4{take_next}});
@@ -98,70 +169,116 @@ module sbuf_reader_order #(
   assign beat_count = data_mode ? size : 4'd0;
   assign beat_last = ~data_mode | few;
   assign beat_error = ~data_mode | (few & current_error);
-  assign align_bank = current_bank;
-  assign align_lane = current_lane;
 
   // SECTOR CLOSE AND RETIRE
   // A close cuts the command at the sector's final length. A command already at that point
-  // ends with the count-0 error beat.
+  // ends with the count-0 error beat. A beat that leaves in the cycle of the close only holds
+  // words requested before it, which lie inside the final length.
   wire        current_hit = current_active & bc_valid & (bc_index == current_index);
   wire        current_same = current_hit & (bc_tag == current_tag);
+  wire        current_short = current_same & bc_closed & ({1'b0, bc_length} < current_end);
   wire [13:0] current_room_raw = {1'b0, bc_length} - {1'b0, current_position};
   wire [12:0] current_room = current_room_raw[13] ? 13'd0 : current_room_raw[12:0];
-  wire        current_short = current_same & bc_closed & (current_room < current_left);
-  wire [12:0] current_limit = current_short ? current_room : current_left;
+  wire [12:0] current_after = current_position + {9'd0, size};
+  wire [12:0] current_room_after = bc_length - current_after;
 
   wire        queued_hit = queued_valid & bc_valid & (bc_index == queued_index);
   wire        queued_same = queued_hit & (bc_tag == queued_tag);
   wire        queued_retire = queued_hit & ~queued_same;
+  wire        queued_short = queued_same & bc_closed & ({1'b0, bc_length} < queued_end);
   wire [13:0] queued_room_raw = {1'b0, bc_length} - {1'b0, queued_position};
-  wire [12:0] queued_room = queued_room_raw[13] ? 13'd0 : queued_room_raw[12:0];
-  wire        queued_short = queued_same & bc_closed & (queued_room < queued_left);
-  wire [12:0] queued_limit = queued_short ? queued_room : queued_left;
+  wire        queued_before = queued_room_raw[13];
+  wire [12:0] queued_limit = ~queued_short ? queued_left : queued_before ? 13'd0 : queued_room_raw[12:0];
+  wire [13:0] queued_limit_end = ~queued_short ? queued_end : queued_before ? {1'b0, queued_position} : {1'b0, bc_length};
 
-  // PENDING WORDS
-  // Requests belong to the queued command once it exists, since the current one has issued
-  // all of its words by then.
-  wire [PENDING_WIDTH-1:0] issued_current = {{(PENDING_WIDTH-1){1'b0}}, issue_word & ~queued_valid};
-  wire [PENDING_WIDTH-1:0] issued_queued = {{(PENDING_WIDTH-1){1'b0}}, issue_word & queued_valid};
-  wire [PENDING_WIDTH-1:0] popped = {{(PENDING_WIDTH-2){1'b0}}, pop_next, pop_current & ~pop_next};
-  wire [PENDING_WIDTH-1:0] resolved = {{(PENDING_WIDTH-2){1'b0}}, resolve_issued};
+  // WORD COUNTS
+  // Requests belong to the newest command held, since every older one has issued all of its
+  // words before a newer one is accepted.
+  wire                   issue_to_current = issue_word & ~stage_valid & ~queued_valid;
+  wire                   issue_to_queued = issue_word & ~stage_valid & queued_valid;
+  wire [COUNT_WIDTH-1:0] queued_requested_next = queued_requested + {{(COUNT_WIDTH-1){1'b0}}, issue_to_queued};
+  wire [1:0]             popped_now = data_fire ? {pop_next, pop_current & ~pop_next} : {1'b0, discard};
 
   // CONTEXT UPDATE
-  wire resolve_current = resolve & ~current_active;
-  wire resolve_queued = resolve & current_active;
+  // A data beat is the latest decision of the cycle, so it selects last. A beat implies an
+  // active command that is neither retired nor at its error beat.
+  wire resolve_current = stage_valid & ~current_active;
+  wire resolve_queued = stage_valid & current_active;
+  wire handover = queued_valid & few;
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
       current_active <= 1'b0;
       current_retired <= 1'b0;
-      current_pending <= {PENDING_WIDTH{1'b0}};
+    end else if (data_fire) begin
+      if (handover) begin
+        current_retired <= queued_retired | queued_retire;
+      end else begin
+        current_active <= ~few;
+        current_retired <= current_hit & ~current_same;
+      end
     end else if (resolve_current) begin
       current_active <= 1'b1;
-      current_retired <= 1'b0;
-      current_pending <= resolved;
+      current_retired <= stage_hit & ~stage_same;
     end else if (transfer) begin
       current_active <= 1'b1;
       current_retired <= queued_retired | queued_retire;
-      current_pending <= queued_pending + issued_queued;
     end else begin
-      if (finish)
+      if (error_fire)
         current_active <= 1'b0;
       if (current_hit & ~current_same)
         current_retired <= 1'b1;
-      current_pending <= current_pending + issued_current - popped;
     end
   end
 
   always @(posedge core_clk) begin
-    if (resolve_current) begin
-      current_error <= resolve_error;
+    if (!rst_n) begin
+      current_requested <= {COUNT_WIDTH{1'b0}};
+      current_popped <= {COUNT_WIDTH{1'b0}};
+    end else if (resolve_current) begin
+      current_requested <= stage_requested;
+      current_popped <= {COUNT_WIDTH{1'b0}};
+    end else if (transfer) begin
+      current_requested <= queued_requested_next;
+      current_popped <= {COUNT_WIDTH{1'b0}};
+    end else begin
+      current_requested <= current_requested + {{(COUNT_WIDTH-1){1'b0}}, issue_to_current};
+      current_popped <= current_popped + {{(COUNT_WIDTH-2){1'b0}}, popped_now};
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (data_fire) begin
+      if (handover) begin
+        current_error <= queued_error | queued_short;
+        current_index <= queued_index;
+        current_tag <= queued_tag;
+        current_bank <= queued_bank;
+        current_lane <= queued_position[3:0];
+        current_position <= queued_position;
+        current_left <= queued_limit;
+        current_few <= (queued_limit <= 13'd8);
+        current_end <= queued_limit_end;
+      end else begin
+        current_error <= current_error | current_short;
+        current_bank <= current_bank + {1'b0, span[4]};
+        current_lane <= span[3:0];
+        current_position <= current_after;
+        current_left <= current_short ? current_room_after : current_left - {9'd0, size};
+        current_few <= current_short ? (current_room_after <= 13'd8) : (current_left <= 13'd16);
+        if (current_short)
+          current_end <= {1'b0, bc_length};
+      end
+    end else if (resolve_current) begin
+      current_error <= stage_error;
       current_index <= command_tag[4:0];
       current_tag <= command_tag;
-      current_bank <= resolve_bank;
+      current_bank <= stage_bank;
       current_lane <= command_offset[3:0];
       current_position <= {1'b0, command_offset};
-      current_left <= resolve_left;
+      current_left <= stage_left;
+      current_few <= (stage_left <= 13'd8);
+      current_end <= stage_end;
     end else if (transfer) begin
       current_error <= queued_error | queued_short;
       current_index <= queued_index;
@@ -170,69 +287,86 @@ module sbuf_reader_order #(
       current_lane <= queued_position[3:0];
       current_position <= queued_position;
       current_left <= queued_limit;
+      current_few <= (queued_limit <= 13'd8);
+      current_end <= queued_limit_end;
     end else begin
       current_error <= current_error | current_short;
-      current_left <= data_fire ? current_limit - {9'd0, size} : current_limit;
-      if (data_fire) begin
-        current_lane <= span[3:0];
-        current_position <= current_position + {9'd0, size};
-        current_bank <= current_bank + {1'b0, span[4]};
-      end else if (discard) begin
-        current_bank <= next_bank;
+      if (current_short) begin
+        current_left <= current_room;
+        current_few <= (current_room <= 13'd8);
+        current_end <= current_room_raw[13] ? {1'b0, current_position} : {1'b0, bc_length};
       end
+      if (discard)
+        current_bank <= next_bank;
     end
+  end
+
+  // ALIGNER SELECTS
+  // The aligner's selects fan out to several hundred gates, so they have their own flops,
+  // decoded one-hot, instead of sharing the bank and lane flops of the beat decision.
+  function [7:0] picks;
+    input [1:0] bank;
+    input       high;
+    begin
+      picks = {(4'b0001 << bank) & {4{high}}, (4'b0001 << bank) & {4{~high}}};
+    end
+  endfunction
+
+  wire [7:0] picks_fire = handover ? picks(queued_bank, queued_position[3]) : picks(current_bank + {1'b0, span[4]}, span[3]);
+  wire [7:0] picks_kept = resolve_current ? picks(stage_bank, command_offset[3]) :
+                          transfer ? picks(queued_bank, queued_position[3]) :
+                          discard ? picks(next_bank, current_lane[3]) : {align_high, align_low};
+  wire [2:0] shift_fire = handover ? queued_position[2:0] : span[2:0];
+  wire [2:0] shift_kept = resolve_current ? command_offset[2:0] : transfer ? queued_position[2:0] : align_shift;
+
+  always @(posedge core_clk) begin
+    {align_high, align_low} <= data_fire ? picks_fire : picks_kept;
+    align_shift <= data_fire ? shift_fire : shift_kept;
   end
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
       queued_valid <= 1'b0;
       queued_retired <= 1'b0;
-      queued_pending <= {PENDING_WIDTH{1'b0}};
+      queued_requested <= {COUNT_WIDTH{1'b0}};
     end else if (resolve_queued) begin
       queued_valid <= 1'b1;
-      queued_retired <= 1'b0;
-      queued_pending <= resolved;
+      queued_retired <= stage_hit & ~stage_same;
+      queued_requested <= stage_requested;
     end else begin
       if (transfer)
         queued_valid <= 1'b0;
       if (queued_retire)
         queued_retired <= 1'b1;
-      queued_pending <= queued_pending + issued_queued;
+      queued_requested <= queued_requested_next;
     end
   end
 
   always @(posedge core_clk) begin
     if (resolve_queued) begin
-      queued_error <= resolve_error;
+      queued_error <= stage_error;
       queued_index <= command_tag[4:0];
       queued_tag <= command_tag;
-      queued_bank <= resolve_bank;
+      queued_bank <= stage_bank;
       queued_position <= {1'b0, command_offset};
-      queued_left <= resolve_left;
+      queued_left <= stage_left;
+      queued_end <= stage_end;
     end else begin
       queued_error <= queued_error | queued_short;
       queued_left <= queued_limit;
+      queued_end <= queued_limit_end;
     end
   end
 
   // ACCEPTANCE
-  // Every word of the current command must sit at a head or be popped already, so that its
-  // last beats leave one a cycle without waiting for a bank.
-  wire [3:0] pending_banks;
+  // Behind a current command, every word of it must be issued and in its return queue. The
+  // beats in the output buffer are counted beside the pins. Waiting for the lookup stage
+  // also keeps acceptance off the three edges after a lookup address is captured, so a new
+  // command never waits for the lookup spacing.
+  wire free = ~command_waiting & ~stage_valid & ~queued_valid;
 
-  genvar k;
-  generate
-    for (k = 0; k < 4; k = k + 1) begin : bank
-      localparam [1:0] NUMBER = k;
-      wire       [1:0] distance = NUMBER - current_bank;
-
-      assign pending_banks[k] = ({{(PENDING_WIDTH-2){1'b0}}, distance} < current_pending);
-    end
-  endgenerate
-
-  wire heads_ready = (current_pending <= 4) & ((pending_banks & ~rt_valid) == 4'd0);
-  wire beats_few = (current_left <= 13'd72);
-
-  assign command_allow = ~command_waiting & ~queued_valid & issue_done & lookup_settled & (~current_active | (~current_retired & beats_few & heads_ready));
+  assign allow_idle = free & ~current_active;
+  assign allow_behind = free & current_active & ~current_retired & issue_done & words_arrived;
+  assign allow_beats = {current_left <= 13'd72, current_left <= 13'd64, current_left <= 13'd56};
 
 endmodule

@@ -19,7 +19,9 @@ module sbuf_reader_port (
   output reg        data_error,
 
   // TO THE SPINE
-  input             command_allow,     // acceptance conditions held in the last cycle
+  input             allow_idle,        // acceptance conditions of the spine
+  input             allow_behind,
+  input      [2:0]  allow_beats,
   output reg        command_new,       // a command was accepted at the last edge
   output reg [7:0]  command_tag,
   output reg [11:0] command_offset,
@@ -37,16 +39,6 @@ module sbuf_reader_port (
   wire accept = cmd_valid & cmd_ready;
 
   always @(posedge core_clk) begin
-    if (!rst_n) begin
-      cmd_ready <= 1'b0;
-      command_new <= 1'b0;
-    end else begin
-      cmd_ready <= command_allow & ~accept;
-      command_new <= accept;
-    end
-  end
-
-  always @(posedge core_clk) begin
     if (accept) begin
       command_tag <= cmd_tag;
       command_offset <= cmd_offset;
@@ -58,9 +50,9 @@ module sbuf_reader_port (
   // The spine sends a beat only while the spare entry is empty, so data_ready reaches the pop
   // logic through the spare valid flop alone.
   reg        spare_valid;
+  reg        spare_last;
   reg [63:0] spare_data;
   reg [3:0]  spare_count;
-  reg        spare_last;
   reg        spare_error;
 
   wire load = ~data_valid | data_ready;
@@ -101,6 +93,24 @@ module sbuf_reader_port (
       spare_count <= beat_count;
       spare_last <= beat_last;
       spare_error <= beat_error;
+    end
+  end
+
+  // ACCEPTANCE
+  // Beats still in the output buffer count against the nine-beat rule, and a finished
+  // command's last beat in the buffer is one more command held.
+  wire [1:0] buffered = {1'b0, data_valid} + {1'b0, spare_valid};
+  wire [1:0] finished = {1'b0, data_valid & data_last} + {1'b0, spare_valid & spare_last};
+  wire       beats_fit = (buffered == 2'd0) ? allow_beats[2] : (buffered == 2'd1) ? allow_beats[1] : allow_beats[0];
+  wire       allow = (allow_idle & (finished <= 2'd1)) | (allow_behind & (finished == 2'd0) & beats_fit);
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      cmd_ready <= 1'b0;
+      command_new <= 1'b0;
+    end else begin
+      cmd_ready <= allow & ~accept;
+      command_new <= accept;
     end
   end
 

@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Steps run side by side where they share no build folder; each step's log is
+# kept in build/ci and its verdict counted at the end.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  if "$@" > build/ci/$name.log 2>&1; then
+    echo "PASS $name"
+    return 0
+  fi
+  echo "FAIL $name (last lines of build/ci/$name.log)"
+  tail -n 30 build/ci/$name.log
+  return 1
+}
+
+count() {
+  if [ "$1" -eq 0 ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+}
+
+# TOOLS
+for tool in signoff verilator yosys openroad sta python3 make; do
+  if ! command -v $tool > /dev/null; then
+    echo "FAIL tools: $tool is not installed"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+# FUNCTION AND PARTITION FLOW SIDE BY SIDE
+step function make --no-print-directory mutants JOBS=6 &
+function_job=$!
+step bank_place make --no-print-directory bank-place NUM_CORES=8 &
+place_job=$!
+wait $function_job
+count $?
+wait $place_job
+count $?
+
+# TOP SYNTHESIS, THEN CONSTRAINTS OF BOTH LEVELS
+step top_synth make --no-print-directory top-synth NUM_CORES=8
+count $?
+step early_bank make --no-print-directory early-bank JOBS=6
+count $?
+step early_top make --no-print-directory early-top JOBS=6
+count $?
+
+# FLOORPLAN AND SCAN TARGETS
+step floorplan make --no-print-directory check-floorplan
+count $?
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -1,0 +1,30 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(NUM_CORES)
+source $platform/liberty_suppressions.tcl
+
+# LIBERTY
+# One corner a session, the slow one unless a stage asks for another. SLVT is
+# read so that later repair can use it. It stays dont_use until then.
+set corner [expr {[info exists ::env(LIB_CORNER)] ? $::env(LIB_CORNER) : "SS"}]
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+  }
+}
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+
+# DESIGN
+if {$::env(STAGE_INPUT) eq "netlist"} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(WORK_DIR)/synth.v
+  link_design $::env(DESIGN_NAME)
+} else {
+  read_db $::env(WORK_DIR)/$::env(STAGE_INPUT).odb
+}

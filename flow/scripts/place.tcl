@@ -1,0 +1,128 @@
+source $::env(FLOW_DIR)/scripts/open.tcl
+set reports $::env(WORK_DIR)/reports
+file mkdir $reports
+set findings {}
+
+# CONSTRAINTS
+# The SDC is read as a whole so that a constraint that matches nothing shows
+# up as a warning of the reader, which fails the stage.
+tee -variable sdc_log [list read_sdc $::env(SDC_FILE)]
+foreach line [split $sdc_log "\n"] {
+  if {[string match {*WARNING STA*} $line] || [string match {*ERROR*} $line]} {
+    lappend findings "constraints: $line"
+  }
+}
+source $platform/setRC.tcl
+
+# CELL CHOICE
+# SLVT stays out of placement. Timing repair after the clock tree may use it.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
+
+# ROUTING LAYERS
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
+
+# GLOBAL PLACEMENT
+remove_buffers
+buffer_ports
+set timing_driven [expr {$::env(GPL_TIMING_DRIVEN) ? "-timing_driven" : ""}]
+global_placement {*}$timing_driven -routability_driven \
+  -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# ELECTRICAL REPAIR AND LEGALIZATION
+# Buffers that repair_design drops on long wires can land over a macro or a
+# plain channel, where no row lies under them. Each is moved to the nearest
+# row first, because the detailed placer alone searches too long for a free
+# site that far away.
+estimate_parasitics -placement
+repair_design
+
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_ys [lsort -integer [dict keys $row_spans]]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set nearest [lsearch -integer -bisect $row_ys $y]
+  set best {}
+  set best_distance inf
+  for {set step 0} {$step < [llength $row_ys]} {incr step} {
+    set candidates [list [expr {$nearest - $step}] [expr {$nearest + 1 + $step}]]
+    set closer 0
+    foreach index $candidates {
+      if {$index < 0 || $index >= [llength $row_ys]} {
+        continue
+      }
+      set row_y [lindex $row_ys $index]
+      set dy [expr {abs($row_y - $y)}]
+      if {$dy >= $best_distance} {
+        continue
+      }
+      set closer 1
+      foreach span [dict get $row_spans $row_y] {
+        lassign $span left right
+        set fit_x [expr {min(max($x, $left), $right - $width)}]
+        set distance [expr {$dy + abs($fit_x - $x)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best [list $fit_x $row_y]
+        }
+      }
+    }
+    if {!$closer} {
+      break
+    }
+  }
+  if {$best_distance > $row_height} {
+    $inst setLocation {*}$best
+    incr moved
+  }
+}
+puts "cells moved onto rows after repair: $moved"
+detailed_placement
+tee -variable placement_log {check_placement -verbose}
+if {[string match {*ERROR*} $placement_log]} {
+  lappend findings "placement: [string trim $placement_log]"
+}
+global_connect
+
+# TIMING AT THE SLOW CORNER
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -digits 1 > $reports/place_paths.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -format end -digits 1 > $reports/place_endpoints.rpt
+tee -file $reports/place_summary.rpt {report_worst_slack -max -digits 1}
+tee -file $reports/place_summary.rpt -append {report_tns -max -digits 1}
+tee -file $reports/place_summary.rpt -append {report_design_area}
+tee -file $reports/place_summary.rpt -append {report_cell_usage}
+
+# CONSTRAINED ENDPOINTS
+tee -variable setup_log {check_setup -verbose}
+set report [open $reports/place_check_setup.rpt w]
+puts $report $setup_log
+close $report
+foreach line [split $setup_log "\n"] {
+  if {[string trim $line] ne ""} {
+    lappend findings "check_setup: $line"
+  }
+}
+
+# MACROS AND SUPPLIES
+source $::env(FLOW_DIR)/scripts/check_layout.tcl
+
+write_db $::env(WORK_DIR)/place.odb
+
+if {[llength $findings] > 0} {
+  puts [join $findings "\n"]
+  error "[llength $findings] findings in the placed database"
+}

@@ -61,7 +61,7 @@ set_load 10 [all_outputs]
 #
 #   ports               delay     top path                             partition path
 #   wr_*, rq_*, rst_n   in 550    spine register to the pin            pin to input register
-#   rt_valid, rt_data,  out 560   pin to bank select, aligner, east    queue head and head mux
+#   rt_valid, rt_data,  out 560   pin to bank select, aligner, east    head register to the pin
 #   rt_pop              in 700    rt_valid to reader pop and back      pop to queue pointer
 #
 # That leaves the partition 312 ps for its inputs, 302 ps for the return heads and 162 ps

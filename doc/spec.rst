@@ -360,9 +360,27 @@ cannot be followed before edge 7.
 
 Contention adds to this. Each cycle that the next command loses at the table
 port or to a write needs one more beat of the current command, and the full
-allowance of the latency bound (four cycles) needs B of at least W+10, which
-holds from 168 samples. The short-command run of the testbench measures the
-rate that four readers reach with commands of 104 samples and longer.
+allowance of the latency bound (four cycles) would need B of at least W+10
+(168 samples). The allowance is not a bound on every pair of commands,
+because a late second word (a write or another reader's first request on its
+macro) delays a first beat that starts in lanes 1 to 8 of its word. With four
+readers and the writer at full rate, the reader's unit bench measured the
+following least rates over four readers and four seeds of 40,000 cycles:
+
+============  ==============  ========================
+L (samples)   random offsets  offsets a multiple of 16
+============  ==============  ========================
+40            4.41            4.41
+88            7.29            7.30
+104           7.95            7.96
+152           7.998           7.9996
+400           7.999           8.0000
+============  ==============  ========================
+
+Full rate under contention is therefore specified for whole sectors (the
+workload), and for commands of at least 104 samples a reader that runs alone
+sustains it. The short-command run of the testbench measures and reports the
+rates for four readers.
 
 
 Error outcomes

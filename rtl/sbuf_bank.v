@@ -3,7 +3,10 @@ module sbuf_bank #(parameter RETURN_DEPTH = 6) (
   input          core_clk,
   input          rst_n,          // synchronous, registered once inside
   input          scan_en,
+  // Scan chains are stitched by the flow after synthesis.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  [3:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output [3:0]   scan_out,       // tied low in RTL
   input          wr_valid,
   input  [10:0]  wr_addr,
@@ -50,14 +53,14 @@ end
 // REQUEST QUEUES
 wire [3:0]               grant;
 wire [3:0]               grant_port1;
+wire [3:0]               lead;
 wire [3:0]               held;
 wire [4*COUNT_WIDTH-1:0] queued;
 wire [3:0]               candidate_valid;
 wire [43:0]              candidate_address;
 wire [3:0]               candidate_first;
 wire [15:0]              candidate_clear;
-wire [11:0]              head_macro;
-wire [11:0]              incoming_macro;
+wire [11:0]              candidate_macro;
 wire [31:0]              candidate_decode;
 
 genvar r;
@@ -81,30 +84,31 @@ generate
       .candidate_first   (candidate_first[r]),
       .candidate_clear   (candidate_clear[4*r +: 4]),
       .held              (held[r]),
-      .queued            (queued[COUNT_WIDTH*r +: COUNT_WIDTH]),
-      .head_macro        (head_macro[3*r +: 3]),
-      .incoming_macro    (incoming_macro[3*r +: 3])
+      .queued            (queued[COUNT_WIDTH*r +: COUNT_WIDTH])
     );
 
+    assign candidate_macro[3*r +: 3] = candidate_address[11*r +: 3];
     assign candidate_decode[8*r +: 8] = 8'b00000001 << candidate_address[11*r +: 3];
   end
 endgenerate
 
 // ARBITER
 sbuf_bank_arbiter u_arbiter (
-  .request_valid  (candidate_valid),
-  .request_held   (held),
-  .head_macro     (head_macro),
-  .incoming_macro (incoming_macro),
-  .request_first  (candidate_first),
-  .request_clear  (candidate_clear),
-  .write_valid    (write_valid),
-  .write_macro    (write_address[2:0]),
-  .grant          (grant),
-  .grant_port1    (grant_port1)
+  .request_valid (candidate_valid),
+  .request_macro (candidate_macro),
+  .request_first (candidate_first),
+  .request_clear (candidate_clear),
+  .write_valid   (write_valid),
+  .write_macro   (write_address[2:0]),
+  .grant         (grant),
+  .grant_port1   (grant_port1),
+  .lead          (lead)
 );
 
 // MACRO SELECT
+// A macro takes the address of the request that leads it, granted or not, because its chip
+// enable alone decides whether it reads. This keeps the grants off the 64 address bits. No
+// read leads the macro being written, so the write address needs no priority.
 wire [7:0]  write_decode = 8'b00000001 << write_address[2:0];
 reg [7:0]   write_select;
 reg [31:0]  read_select;     // [8*r+m]: reader r reads macro m
@@ -125,7 +129,7 @@ always @* begin
     for (n = 0; n < 4; n = n + 1) begin
       read_select[8*n+m] = grant[n] & candidate_decode[8*n+m];
       ram_ce[m] = ram_ce[m] | read_select[8*n+m];
-      ram_address[8*m +: 8] = ram_address[8*m +: 8] | ({8{read_select[8*n+m]}} & candidate_address[11*n+3 +: 8]);
+      ram_address[8*m +: 8] = ram_address[8*m +: 8] | ({8{lead[n] & candidate_decode[8*n+m]}} & candidate_address[11*n+3 +: 8]);
       port0_next[m] = port0_next[m] | (read_select[8*n+m] & !grant_port1[n]);
       port1_next[m] = port1_next[m] | (read_select[8*n+m] & grant_port1[n]);
     end

@@ -10,16 +10,17 @@ module sbuf_bank_request_queue #(
   input  [10:0]              rq_addr,
   input                      rq_first,
   input  [3:0]               grant,            // candidate of reader r granted this cycle
+  // Only higher-numbered readers are counted, so the bits of reader 0 are never read.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  [3:0]               reader_held,      // head register of reader r occupied
   input  [4*COUNT_WIDTH-1:0] reader_queued,    // requests of reader r in head and slots
-  output                     candidate_valid,
-  output [10:0]              candidate_address,
-  output                     candidate_first,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output reg                 candidate_valid,
+  output reg [10:0]          candidate_address,
+  output reg                 candidate_first,
   output [3:0]               candidate_clear,  // no request of reader r is older
   output                     held,
-  output [COUNT_WIDTH-1:0]   queued,
-  output [2:0]               head_macro,
-  output [2:0]               incoming_macro
+  output [COUNT_WIDTH-1:0]   queued
 );
 
 localparam SLOTS = DEPTH - 1;
@@ -53,13 +54,12 @@ always @(posedge core_clk) begin
 end
 
 // HEAD AND SLOTS
-// The head register is the candidate whenever it is occupied, and the slots behind it are
-// empty whenever it is not, so a request can be granted straight from the input register.
-// Every next state is prepared for both outcomes and the grant, which settles late in the
-// cycle, only selects between them.
+// The candidate register holds the head request while the head is occupied, and otherwise a
+// copy of the input register, so a request can be granted straight from the input register
+// and the arbiter still starts from flops. The slots behind the head are empty whenever the
+// head is. Every next state is prepared for both outcomes and the grant, which settles late
+// in the cycle, only selects between them.
 reg                     head_valid;
-reg [10:0]              head_address;
-reg                     head_first;
 reg [COUNT_WIDTH-1:0]   queued_count;
 reg [SLOTS-1:0]         slot_read;
 reg [SLOTS-1:0]         slot_write;
@@ -73,13 +73,8 @@ integer                 s;
 wire own_grant = grant[READER];
 wire slots_empty = (queued_count < 2);
 
-assign candidate_valid = head_valid | incoming_valid;
-assign candidate_address = head_valid ? head_address : incoming_address;
-assign candidate_first = head_valid ? head_first : incoming_first;
 assign held = head_valid;
 assign queued = queued_count;
-assign head_macro = head_address[2:0];
-assign incoming_macro = incoming_address[2:0];
 
 always @* begin
   selected_address = 11'd0;
@@ -121,14 +116,21 @@ always @(posedge core_clk) begin
   end
 end
 
+// next candidate, the head if it stays occupied and else the request at the pins
+wire        head_next_valid = own_grant ? refill_valid : candidate_valid;
+wire [10:0] head_next_address = own_grant ? refill_address : candidate_address;
+wire        head_next_first = own_grant ? refill_first : candidate_first;
+
 always @(posedge core_clk) begin
-  if (own_grant) begin
-    head_address <= refill_address;
-    head_first <= refill_first;
-  end else if (!head_valid) begin
-    head_address <= incoming_address;
-    head_first <= incoming_first;
-  end
+  if (reset)
+    candidate_valid <= 1'b0;
+  else
+    candidate_valid <= head_next_valid | rq_valid;
+end
+
+always @(posedge core_clk) begin
+  candidate_address <= head_next_valid ? head_next_address : rq_addr;
+  candidate_first <= head_next_valid ? head_next_first : rq_first;
 end
 
 wire [SLOTS-1:0] slot_load = slot_write & {SLOTS{kept_write & (!own_grant | !slots_empty)}};
@@ -172,7 +174,9 @@ generate
       // that head can be younger and win while this one is blocked by the write or a conflict.
       always @* begin
         for (k = 0; k < SLOTS; k = k + 1) begin
-          if (grant[r])
+          if (slot_load[k])
+            slot_next[COUNT_WIDTH*k +: COUNT_WIDTH] = incoming_count;
+          else if (grant[r])
             slot_next[COUNT_WIDTH*k +: COUNT_WIDTH] = lowered(slot_count[COUNT_WIDTH*k +: COUNT_WIDTH]);
           else
             slot_next[COUNT_WIDTH*k +: COUNT_WIDTH] = slot_count[COUNT_WIDTH*k +: COUNT_WIDTH];
@@ -187,12 +191,7 @@ generate
       end
 
       always @(posedge core_clk) begin
-        for (k = 0; k < SLOTS; k = k + 1) begin
-          if (slot_load[k])
-            slot_count[COUNT_WIDTH*k +: COUNT_WIDTH] <= incoming_count;
-          else
-            slot_count[COUNT_WIDTH*k +: COUNT_WIDTH] <= slot_next[COUNT_WIDTH*k +: COUNT_WIDTH];
-        end
+        slot_count <= slot_next;
       end
     end else begin : uncounted
       assign candidate_clear[r] = 1'b1;

@@ -60,7 +60,7 @@ BANK = $(FLOW_BUILD)/sbuf_bank
 sbuf_bank_settings = SDC_FILE=$(BANK_SDC) \
   MACRO_LEFS=$(ASAP7)/lef/fakeram_256x128.lef \
   MACRO_LIBS=$(ASAP7)/lib/NLDM/fakeram_256x128.lib \
-  MAX_ROUTING_LAYER=M5 PLACE_DENSITY=0.60 GPL_TIMING_DRIVEN=1
+  MAX_ROUTING_LAYER=M5 PLACE_DENSITY=0.60
 
 .PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-abstract
 
@@ -101,12 +101,10 @@ TOP_RTL = $(filter-out rtl/sbuf_bank%.v rtl/sbuf_ram_256x128.v,\
   $(sort $(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(FLOW_ROOT)/rtl/*.v))))
 TOP_SDC = constraints/sbuf.sdc
 TOP = $(FLOW_BUILD)/sbuf
-# Timing-driven global placement diverges with the top's unit regions, so the
-# top is placed for wire length and congestion, and repaired afterwards.
 sbuf_settings = SDC_FILE=$(TOP_SDC) \
   MACRO_LEFS="$(ASAP7)/lef/fakeregfile_32x46.lef $(BANK)/sbuf_bank.lef" \
   MACRO_LIBS="$(ASAP7)/lib/NLDM/fakeregfile_32x46.lib $(BANK)/sbuf_bank_ss.lib" \
-  MAX_ROUTING_LAYER=M7 PLACE_DENSITY=0.60 GPL_TIMING_DRIVEN=0
+  MAX_ROUTING_LAYER=M7 PLACE_DENSITY=0.60
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place
 
@@ -130,12 +128,13 @@ top-scan: top-pdn
 	  $(call openroad_stage,sbuf,pdn,flow/scripts/scan_replace.tcl,scan))
 
 top-place: top-scan
-	$(call run_stage,$(TOP)/place.odb,$(TOP)/scan.odb $(TOP_SDC) flow/scripts/place.tcl \
+	$(call run_stage,$(TOP)/place.odb,$(TOP)/scan.odb $(TOP_SDC) $(BANK)/sbuf_bank_ss.lib flow/scripts/place.tcl \
 	  flow/scripts/check_layout.tcl flow/scripts/open.tcl flow/flow.mk,\
 	  $(call openroad_stage,sbuf,scan,flow/scripts/place.tcl,place))
 
 # ESTIMATES AND PICTURES
-# Outside CI: a trial global route and a picture of each placed level.
+# Outside CI, on the placed database as it stands: a trial global route and
+# a picture of each level.
 #   $(1) design
 define route_estimate
 	cd $(FLOW_ROOT) && $(call openroad_stage,$(1),place,flow/scripts/route_estimate.tcl,route_estimate)
@@ -148,14 +147,14 @@ endef
 
 .PHONY: bank-route-estimate bank-picture top-route-estimate top-picture
 
-bank-route-estimate: bank-place
+bank-route-estimate:
 	$(call route_estimate,sbuf_bank)
 
-bank-picture: bank-place
+bank-picture:
 	$(call picture,sbuf_bank)
 
-top-route-estimate: top-place
+top-route-estimate:
 	$(call route_estimate,sbuf)
 
-top-picture: top-place
+top-picture:
 	$(call picture,sbuf)

@@ -14,8 +14,9 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 888.9
 
-# Units keep their own hierarchy, so that the floorplan can find every cell
-# of a unit by name and place it in its region. Synchronizers, clock gates
-# and other small modules are flattened into their parents.
+# Units of a few hundred gates and more keep their own hierarchy, so that the
+# floorplan finds their macros and port registers under stable names. The
+# synchronizers, clock gates and other small modules are flattened into
+# their parents.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 200

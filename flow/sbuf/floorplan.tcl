@@ -2,8 +2,11 @@ source $::env(FLOW_DIR)/scripts/open.tcl
 set block [ord::get_db_block]
 
 # OUTLINE
-# Four partitions stand two by two around the spine. The west column, the
-# east column and the north strip hold the port registers next to their pins.
+# Four partitions stand two by two around the 60 um spine, with a 12 um plain
+# channel between the west and the east pair. The west column (15 um), the
+# east column (25 um) and the north strip (16 um) hold the port registers
+# next to their pins. With the placed partition's size the outline comes to
+# about 566 x 285 um, close to 2:1.
 set site_width 0.054
 set row_height 0.27
 set margin 1.08
@@ -90,42 +93,17 @@ tapcell -distance 25 \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 1.08 -halo_width_y 1.08
 
-# HOST BUS REGISTERS
-# The host bus stages are placed here, because the placer would pull the
-# second stage halfway between the first stage and the pins. The first stage
-# stands in the west column, each register in the row of its input pin. The
-# second stage stands along the east half of the north strip, in bit order,
-# close to the north edge that the revised host_out pins move to. Room is left
-# between them for the wider scan flops.
-set register_pitch 1.62
-proc place_register {inst x y} {
-  set block [ord::get_db_block]
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set x [ord::microns_to_dbu $x]
-  set y [ord::microns_to_dbu $y]
-  set core [$block getCoreArea]
-  set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
-      $inst setOrient [$row getOrient]
-      $inst setLocation $x [$box yMin]
-      $inst setPlacementStatus FIRM
-      return
-    }
-  }
-  error "no row under [$inst getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
-}
-
-# The database keeps the brackets of a bus bit escaped in instance names.
-proc host_register {name} {
-  set escaped [string map {"\[" "\\\[" "\]" "\\\]"} $name]
-  set inst [[ord::get_db_block] findInst u_host_pipe/$escaped]
-  if {$inst eq "NULL"} {
-    error "host bus register $name not found"
-  }
-  return $inst
-}
+# SPINE GUIDES
+# The readers' issue logic, order restore and aligners belong in the middle
+# of the spine with the descriptor manager and the table, so that each
+# partition pair's return bits arrive from its own side. Their port logic in
+# the east column pulls them east, so the spine on both sides of the middle
+# takes only a thin share of the cells during global placement.
+set middle_half_width 90.0
+create_blockage -max_density 15 -region "[expr {$fifo_east + 40.0}] $spine_bottom \
+  [expr {$channel_middle - $middle_half_width}] $spine_top"
+create_blockage -max_density 15 -region "[expr {$channel_middle + $middle_half_width}] $spine_bottom \
+  $east_column_x $spine_top"
 
 # PINS
 # West edge: scan, samples, then the host bus and core clock on the spine.
@@ -186,23 +164,136 @@ for {set reader 0} {$reader < 4} {incr reader} {
 set host_out [port_names {host_out_*}]
 place_edge_pins $host_out right [expr {$core_top - 5.0 - [llength $host_out] * 0.288}] 0.288
 
-# First stage beside its pins, second stage in two lines along the strip.
-foreach bit [concat [lsort -integer [lmap term [$block getBTerms] {
-  expr {[regexp {^host_in_data\[(\d+)\]$} [$term getName] -> bit] ? $bit : [continue]}
-}]] valid] {
-  set name [expr {$bit eq "valid" ? "first_valid" : "first_data\[$bit\]"}]
-  set pin [$block findBTerm [expr {$bit eq "valid" ? "host_in_valid" : "host_in_data\[$bit\]"}]]
-  set pin_y [ord::dbu_to_microns [[[lindex [$pin getBPins] 0] getBBox] yMin]]
-  place_register [host_register $name\$_SDFF_PP0_] [expr {$core_left + 2.0}] $pin_y
+# PORT REGISTERS
+# Every register that captures an input pin or drives an output pin stands
+# beside its pin: in the pin's row on the west and east edges, under the pin
+# on the north edge. This holds the sample and host bus input registers in the
+# west column, the readers' command, output and skid registers in the east
+# column and the APB read registers in the north strip. The placer then pulls
+# the logic around them into place. The registers are placed with room for
+# the wider scan flops that replace them.
+set scan_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]
+set site [[lindex [$block getRows] 0] getSite]
+
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
 }
 
+proc place_register {inst x y step} {
+  global taken scan_width site
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site_width [$site getWidth]
+  set x [ord::microns_to_dbu $x]
+  set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
+  set y [ord::microns_to_dbu $y]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} {
+      continue
+    }
+    set row_y [$box yMin]
+    set spans [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
+    set free 0
+    while {!$free && $x >= [$box xMin] && $x + $scan_width <= [$box xMax]} {
+      set free 1
+      foreach span $spans {
+        if {$x < [lindex $span 1] && $x + $scan_width > [lindex $span 0]} {
+          set free 0
+          set x [expr {$x + $step * $site_width}]
+          break
+        }
+      }
+    }
+    if {!$free} {
+      break
+    }
+    dict lappend taken $row_y [list $x [expr {$x + $scan_width}]]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    return
+  }
+  error "no free site for [$inst getName] near [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+}
+
+# Registers by name without the mapping suffix, as the RTL names them.
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[string match DFF* [[$inst getMaster] getName]]} {
+    regsub {\$_[A-Z0-9_]+$} [string map {"\\[" "[" "\\]" "]"} [$inst getName]] {} register
+    dict set registers $register $inst
+  }
+}
+
+# Pin name, then the registers that belong beside it, nearest first.
+set beside_pins {
+  {^smp_(data|count)(\[\d+\])$}    {u_packer/in_\1\2}
+  {^smp_(start|end)$}              {u_packer/in_\1}
+  {^host_in_data(\[\d+\])$}        {u_host_pipe/first_data\1}
+  {^host_in_valid$}                {u_host_pipe/first_valid}
+  {^rd(\d)_data(\[\d+\])$}         {u_reader\1.u_port.data\2 u_reader\1.u_port.spare_data\2}
+  {^rd(\d)_data_(\w+?)(\[\d+\])?$} {u_reader\1.u_port.data_\2\3 u_reader\1.u_port.spare_\2\3}
+  {^rd(\d)_cmd_(tag|offset|length)(\[\d+\])$} {u_reader\1.u_port.command_\2\3}
+  {^rd(\d)_cmd_ready$}             {u_reader\1.u_port.cmd_ready}
+  {^apb_rdata(\[\d+\])$}           {u_apb/rdata_q\1}
+  {^apb_(ready|slverr)$}           {u_apb/\1_q}
+}
+
+# Synthesis removes registers that hold a constant, such as unused read data
+# bits, so a pin may have none. A rule that places nothing at all fails.
+set register_pitch 1.62
+set placed [dict create]
+foreach term [$block getBTerms] {
+  set pin [$term getName]
+  foreach {pattern names} $beside_pins {
+    if {![regexp $pattern $pin]} {
+      continue
+    }
+    set box [[lindex [$term getBPins] 0] getBBox]
+    set pin_x [ord::dbu_to_microns [$box xMin]]
+    set pin_y [ord::dbu_to_microns [$box yMin]]
+    set offset 1.0
+    foreach name [regsub $pattern $pin $names] {
+      if {![dict exists $registers $name]} {
+        continue
+      }
+      set inst [dict get $registers $name]
+      if {$pin_x < $core_left} {
+        place_register $inst [expr {$core_left + $offset}] $pin_y 1
+      } elseif {$pin_x > $core_right} {
+        place_register $inst [expr {$core_right - $offset - 1.35}] $pin_y -1
+      } else {
+        place_register $inst $pin_x [expr {$core_top - $offset}] 1
+      }
+      set offset [expr {$offset + $register_pitch}]
+      dict incr placed $pattern
+    }
+    break
+  }
+}
+foreach {pattern names} $beside_pins {
+  if {![dict exists $placed $pattern]} {
+    error "no register placed for pins $pattern"
+  }
+  puts "registers beside pins $pattern: [dict get $placed $pattern]"
+}
+
+# HOST BUS SECOND STAGE
+# The second stage stands along the east half of the north strip in bit
+# order, close to the north edge that the revised host_out pins move to,
+# rather than beside today's pins on the east edge.
 set strip_slots [expr {int(($core_right - $strip_middle - 4.0) / $register_pitch)}]
 for {set bit 0} {$bit <= 256} {incr bit} {
-  set name [expr {$bit == 256 ? "second_valid" : "second_data\[$bit\]"}]
+  set name [expr {$bit == 256 ? "u_host_pipe/second_valid" : "u_host_pipe/second_data\[$bit\]"}]
   set line [expr {$bit / $strip_slots}]
   set x [expr {$strip_middle + 2.0 + ($bit % $strip_slots) * $register_pitch}]
   set y [expr {$core_top - 1.0 - $line * 1.08}]
-  place_register [host_register $name\$_SDFF_PP0_] $x $y
+  place_register [dict get $registers $name] $x $y 1
 }
 
 set unplaced [lmap term [$block getBTerms] {

@@ -3,6 +3,8 @@ source $::env(FLOW_DIR)/scripts/open.tcl
 # OUTLINE
 # The spine edge is the south edge. Eight macros stand in a row along the
 # north edge and the logic band fills the space between them and the spine.
+# The core of 254.88 x 101.79 um holds the macros (11,236 um2) and the placed
+# cells with their taps at 53%, the specification's partition utilization.
 set site_width 0.054
 set row_height 0.27
 set core_left 0.54

@@ -5,8 +5,8 @@ source $::env(FLOW_DIR)/scripts/open.tcl
 # keeps QN and its polarity. The reset synchronizers' DFFASRHQNx1 have no scan
 # twin and stay off the chains. SI is tied to the flop's own QN until the
 # chains are stitched, so that no input floats and the flop holds in shift.
-# A scan flop takes over its flop's name, region and any placement that the
-# floorplan gave it.
+# A scan flop takes over its flop's name and any placement that the floorplan
+# gave it.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -23,7 +23,6 @@ foreach inst [$block getInsts] {
   set data [[$inst findITerm D] getNet]
   set output [[$inst findITerm QN] getNet]
   set module [$inst getModule]
-  set group [$inst getGroup]
   set location [$inst getLocation]
   set orientation [$inst getOrient]
   set status [$inst getPlacementStatus]
@@ -32,9 +31,6 @@ foreach inst [$block getInsts] {
   set scan_inst [odb::dbInst_create $block $scan_master $name]
   if {$module ne "NULL" && $module ne [$block getTopModule]} {
     $module addInst $scan_inst
-  }
-  if {$group ne "NULL"} {
-    $group addInst $scan_inst
   }
   if {$status ne "NONE"} {
     $scan_inst setOrient $orientation

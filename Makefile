@@ -16,7 +16,7 @@ mutants:
 
 # PROTOCOL MODELS
 model:
-	$(MAKE) -C model
+	$(MAKE) -C model model
 
 # CONSTRAINTS BEFORE ROUTING
 early: early-bank early-top

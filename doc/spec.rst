@@ -431,13 +431,43 @@ gives where each case is decided.
 Protocol model results
 ======================
 
-The commit, broadcast, retire and acceptance rules are model-checked in Murphi
-before the reader, arbiter and descriptor RTL is written. ``make model`` runs
-two models outside CI: a message model of the descriptor manager and readers,
-and a cycle-level model of the reader pipeline with the table port, the bank
-arbiter and the return queues. Their results, the choices their writer had to
-make, and what each model leaves out are recorded in this section. Each
-counterexample becomes a bench case in tests/cases/.
+The commit, broadcast, retire and acceptance rules are model-checked in Murphi.
+``make model`` runs two models outside CI: a message model of the writer, the
+table, the banks and the readers, and a cycle-level model of the reader
+pipeline with the table port, the bank arbiter and the return queues. Their
+contents, sizes, run times and cuts are in the notes "Protocol models".
+
+- With the rules as stated here, the message model finds no violation of
+  ownership, data, order, retire or end-of-command rules and no deadlock
+  (6.6 million states, 37 s on four threads).
+- The pipeline model holds the ten-cycle bound in all four of its scenarios,
+  and reaches it exactly: a reader that waits three cycles for the table port
+  and then loses its first macro to a write delivers its first beat at ten
+  (4.0 million states, 144 s).
+- With the old acceptance rule (at most nine beats left, words not yet
+  returned) the pipeline model gives a first beat twelve cycles after
+  acceptance, in the four-reader case of the second review (SR-3).
+- Weakened readers that ignore broadcasts to a queued command, do not merge
+  broadcasts into an outstanding lookup, or end a retired command before its
+  words drain each fail, which shows that the models see these faults.
+
+The models made us state the following rules, which the RTL follows:
+
+- A table write and its broadcast take effect at the same edge. A reader
+  replaces its looked-up entry with the newest broadcast for that entry from
+  the edge of the table read on, that edge included, because a broadcast
+  carries the whole entry.
+- A broadcast whose tag differs from a held command's tag on that entry is a
+  retire, for current and queued commands alike, even when the queued command
+  has already issued requests. A command whose sector is retired while its
+  lookup is outstanding ends with the count-0 error beat and no data.
+- A beat counts as delivered once it is in the output buffer, because a
+  valid beat is never withdrawn. A later retire does not cancel it.
+- A pair first request issues only when both banks have a credit. A credit
+  freed by a pop can be used from the next edge.
+- The table port's round robin moves to the reader after the one granted.
+
+The counterexample traces are kept as bench cases in tests/cases/.
 
 
 Clocks

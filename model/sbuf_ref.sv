@@ -14,6 +14,12 @@ package sbuf_ref;
   localparam int SLOTS = 4;
   localparam int EVENTS = 128;
   localparam int QUEUE_BEATS = 9;
+  localparam int UNCONTENDED_LATENCY = 6;   // first beat with no lookup or write meeting it
+  localparam int LATENCY_LIMIT = 10;
+  localparam int LOOKUP_REACH = 6;          // cycles between acceptances that can meet at the table or a bank
+  localparam int WORD_EVENTS = 64;
+  localparam int FIFO_ENTRIES = 32;
+  localparam int ACCEPTS = 8;
   localparam int LATE_BEATS = 3;
   localparam realtime NEVER = 1.0e15;
 
@@ -78,6 +84,7 @@ package sbuf_ref;
   int      sector_count;
   int      sector_tag [HISTORY];
   int      sector_start [HISTORY];
+  bit      sector_start_known [HISTORY];
   int      sector_pushed [HISTORY];
   bit      sector_closed [HISTORY];
   bit      sector_error [HISTORY];
@@ -139,9 +146,22 @@ package sbuf_ref;
   longint  cmd_first_seen [READERS][SLOTS];
   realtime cmd_accept_time [READERS][SLOTS];
   realtime cmd_last_data_time [READERS][SLOTS];
+  bit      cmd_alone [READERS][SLOTS];        // no other command of the reader at acceptance
+  bit      cmd_others_waiting [READERS][SLOTS];  // another reader still waited for a first beat
   bit      beat_shown [READERS];
   realtime beat_shown_time [READERS];
+  realtime transfer_time [READERS][2];        // the last two beats taken
+  int      transfer_count [READERS];
   realtime ready_low_time [READERS];
+
+  // CONTENTION RECORDS
+
+  longint  accept_cycle [READERS][ACCEPTS];
+  int      accept_count [READERS];
+  realtime word_event_time [WORD_EVENTS];
+  int      word_event_address [WORD_EVENTS];  // ring word, -1 when not known
+  int      word_event_count;
+  longint  uncontended_count;
 
   // SETUP
 
@@ -175,8 +195,13 @@ package sbuf_ref;
     event_count = 0;
     irq_clear_time[0] = 0.0;
     irq_clear_time[1] = 0.0;
-    for (int r = 0; r < READERS; r++)
+    word_event_count = 0;
+    uncontended_count = 0;
+    for (int r = 0; r < READERS; r++) begin
       reader_flush(r);
+      accept_count[r] = 0;
+      transfer_count[r] = 0;
+    end
   endfunction
 
   // SECTOR QUERIES
@@ -425,6 +450,14 @@ package sbuf_ref;
     write_enable = value;
   endfunction
 
+  function automatic void word_event(int s, int k, realtime t);
+    int i;
+    i = word_event_count % WORD_EVENTS;
+    word_event_time[i] = t;
+    word_event_address[i] = sector_start_known[s % HISTORY] ? (sector_start[s % HISTORY] + k) % RING_WORDS : -1;
+    word_event_count++;
+  endfunction
+
   function automatic void open_sector(realtime t);
     int s;
     int h;
@@ -435,6 +468,7 @@ package sbuf_ref;
     e = next_tag % ENTRIES;
     sector_tag[h] = next_tag;
     sector_start[h] = write_word;
+    sector_start_known[h] = write_word_known;
     sector_pushed[h] = 0;
     sector_closed[h] = 0;
     sector_error[h] = 0;
@@ -470,8 +504,10 @@ package sbuf_ref;
     sector_length_exact[h] = sector_pushed[h];
     sector_length_low[h] = 1;
     sector_length_high[h] = 0;
-    if (sector_pushed[h] % 16 != 0)
+    if (sector_pushed[h] % 16 != 0) begin
       sector_word_time[h][sector_pushed[h] / 16] = t;
+      word_event(s, sector_pushed[h] / 16, t);
+    end
     sector_close_time[h] = t;
     sector_close_sure[h] = t + commit_window;
     if (sector_open_sure[h] == NEVER)
@@ -530,6 +566,7 @@ package sbuf_ref;
       sector_pushed[h]++;
       if (sector_pushed[h] % 16 == 0) begin
         sector_word_time[h][sector_pushed[h] / 16 - 1] = t;
+        word_event(open_serial, sector_pushed[h] / 16 - 1, t);
         if (sector_open_sure[h] == NEVER)
           sector_open_sure[h] = t + commit_window;
         last_writer_event = t;
@@ -537,6 +574,58 @@ package sbuf_ref;
     end
     if (finish && open_serial >= 0)
       close_sector(open_serial, 1'b0, t);
+  endfunction
+
+  // The core clock stood still from stopped to t. Words that had not surely committed when it
+  // stopped commit only once the FIFO has drained after t.
+  function automatic void core_clock_resumed(realtime stopped, realtime t);
+    realtime written;
+    int h;
+    written = t + FIFO_ENTRIES * core_period;
+    for (int s = sector_count - 1; s >= 0 && s >= sector_count - 4; s--) begin
+      h = s % HISTORY;
+      for (int k = 0; k < (sector_pushed[h] + 15) / 16; k++)
+        if (sector_word_time[h][k] + commit_window > stopped)
+          sector_word_time[h][k] = written;
+      if (sector_open_sure[h] > stopped && sector_open_sure[h] < NEVER)
+        sector_open_sure[h] = written + commit_window;
+      if (sector_close_sure[h] > stopped && sector_close_sure[h] < NEVER)
+        sector_close_sure[h] = written + commit_window;
+    end
+    for (int i = 0; i < WORD_EVENTS; i++)
+      if (word_event_time[i] + commit_window > stopped)
+        word_event_time[i] = written;
+    for (int n = (event_count > EVENTS ? event_count - EVENTS : 0); n < event_count; n++)
+      if (event_push[n % EVENTS] + commit_window > stopped)
+        event_sure[n % EVENTS] = written + commit_window + irq_window;
+    if (last_writer_event + commit_window > stopped)
+      last_writer_event = written;
+  endfunction
+
+  // The sample side found the FIFO full while the core clock stood still, so the open sector
+  // closed with error at some length in low..high, which its table entry settles. Called once the
+  // clock runs again.
+  function automatic void fifo_overflow(realtime t, int low, int high);
+    int s;
+    int h;
+    s = open_serial;
+    if (s < 0)
+      return;
+    h = s % HISTORY;
+    sector_closed[h] = 1;
+    sector_error[h] = 1;
+    sector_error_known[h] = 1;
+    sector_length_exact[h] = -1;
+    sector_length_low[h] = low;
+    sector_length_high[h] = high;
+    sector_unresolved[h] = 1;
+    sector_close_time[h] = t;
+    sector_close_sure[h] = t + FIFO_ENTRIES * core_period + commit_window;
+    write_word_known = 0;
+    open_serial = -1;
+    add_event(s, t, EVENT_ERROR, 1'b1);
+    event_sure[(event_count - 1) % EVENTS] = sector_close_sure[h] + irq_window;
+    last_writer_event = t + FIFO_ENTRIES * core_period;
   endfunction
 
   // RESETS
@@ -688,7 +777,7 @@ package sbuf_ref;
     h = s % HISTORY;
     length = value[21:9];
     if (!value[45] || !value[44] || value[42:35] != sector_tag[h] || value[34:22] != sector_start[h]) begin
-      message = $sformatf("entry %0d after a sample reset reads %012h, expected closed tag %0d start %0d",
+      message = $sformatf("entry %0d of a sector cut short reads %012h, expected closed tag %0d start %0d",
                           index, value, sector_tag[h], sector_start[h]);
       return 0;
     end
@@ -702,7 +791,7 @@ package sbuf_ref;
       return 0;
     end
     if (sector_error_known[h] && value[43] != sector_error[h]) begin
-      message = $sformatf("entry %0d error bit %0d after a sample reset", index, value[43]);
+      message = $sformatf("entry %0d of a sector cut short has error bit %0d", index, value[43]);
       return 0;
     end
     sector_error[h] = value[43];
@@ -722,6 +811,7 @@ package sbuf_ref;
       if (sector_cancelled[n % HISTORY])
         continue;
       sector_start[n % HISTORY] = word;
+      sector_start_known[n % HISTORY] = 1;
       length = serial_length(n);
       if (length < 0) begin
         write_word_known = !sector_closed[n % HISTORY];
@@ -851,7 +941,7 @@ package sbuf_ref;
     int remaining;
     message = "";
     c = cmd_head[r];
-    if (cmd_mode[r][c] == MODE_ERROR)
+    if (cmd_mode[r][c] == MODE_ERROR || (cmd_allow_error[r][c] && cmd_data_beats[r][c] == 0))
       return 1;
     s = cmd_serial[r][c];
     h = s % HISTORY;
@@ -872,7 +962,25 @@ package sbuf_ref;
                           cmd_tag[r][c]);
       return 0;
     end
+
+    // cmd_ready is registered after the rule holds, so it held two edges before the acceptance
+    for (int n = 0; n < 2; n++)
+      if (transfer_count[r] > n && transfer_time[r][(transfer_count[r] - 1 - n) % 2] > t - 1.5 * core_period)
+        remaining++;
+    if (remaining > QUEUE_BEATS) begin
+      message = $sformatf("command accepted with %0d beats of the current one (tag %0d) to go two edges before",
+                          remaining, cmd_tag[r][c]);
+      return 0;
+    end
     return 1;
+  endfunction
+
+  function automatic bit first_beats_due(int r);
+    for (int other = 0; other < READERS; other++)
+      for (int n = 0; n < cmd_count[other]; n++)
+        if (other != r && cmd_first_seen[other][(cmd_head[other] + n) % SLOTS] < 0)
+          return 1;
+    return 0;
   endfunction
 
   function automatic bit accept(int r, realtime t, longint cycle, int tag, int offset, int length,
@@ -895,6 +1003,10 @@ package sbuf_ref;
     end else if (cmd_count[r] == 1 && !queue_allowed(r, t, message))
       ok = 0;
     c = (cmd_head[r] + cmd_count[r]) % SLOTS;
+    cmd_alone[r][c] = cmd_count[r] == 0;
+    cmd_others_waiting[r][c] = first_beats_due(r);
+    accept_cycle[r][accept_count[r] % ACCEPTS] = cycle;
+    accept_count[r]++;
     cmd_count[r]++;
     cmd_tag[r][c] = tag;
     cmd_offset[r][c] = offset;
@@ -923,9 +1035,131 @@ package sbuf_ref;
     return ok;
   endfunction
 
-  // Latency of the head command when this is its first presented beat, else -1.
-  function automatic int presented(int r, longint cycle, realtime t);
+  // Whether a write may reach a macro of the first request (any macro with every set) before the
+  // first beat. The window is widened for the readers that a commit wakes.
+  function automatic bit write_may_meet(int s, int offset, int length, realtime t_accept, bit every);
+    int h;
+    int n;
+    int first;
+    int last;
+    int address;
+    int i;
+    h = s % HISTORY;
+    if (!sector_start_known[h])
+      return 1;
+    n = length < 8 ? length : 8;
+    first = (sector_start[h] + offset / 16) % 32;
+    last = (sector_start[h] + (offset + n - 1) / 16) % 32;
+    for (int back = 1; back <= word_event_count; back++) begin
+      i = (word_event_count - back) % WORD_EVENTS;
+      if (word_event_time[i] + commit_window + LOOKUP_REACH * core_period <= t_accept)
+        return 0;
+      if (back > WORD_EVENTS || every)
+        return 1;
+      address = word_event_address[i];
+      if (address < 0 || address % 32 == first || address % 32 == last)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // Whether the lookup of a command accepted at the given cycle was granted at the next edge, that is
+  // with no other reader's lookup still asking. A lookup that waits may ask for three more cycles,
+  // and those accepted too early to settle count as waiting.
+  function automatic bit lookup_immediate(int r, longint cycle);
+    longint when [READERS * ACCEPTS];
+    int     who [READERS * ACCEPTS];
+    bit     quick [READERS * ACCEPTS];
+    longint swap_when;
+    int     swap_who;
+    int     n;
+    longint early;
+    n = 0;
+    early = cycle - 16;
+    for (int reader = 0; reader < READERS; reader++) begin
+      if (reader != r && accept_count[reader] > ACCEPTS &&
+          accept_cycle[reader][accept_count[reader] % ACCEPTS] >= cycle - 3)
+        return 0;
+      for (int k = 0; k < ACCEPTS && k < accept_count[reader]; k++)
+        if (accept_cycle[reader][k] >= early && accept_cycle[reader][k] <= cycle) begin
+          when[n] = accept_cycle[reader][k];
+          who[n] = reader;
+          n++;
+        end
+    end
+
+    // cycle order
+    for (int i = 1; i < n; i++)
+      for (int j = i; j > 0 && when[j - 1] > when[j]; j--) begin
+        swap_when = when[j];
+        when[j] = when[j - 1];
+        when[j - 1] = swap_when;
+        swap_who = who[j];
+        who[j] = who[j - 1];
+        who[j - 1] = swap_who;
+      end
+
+    for (int i = 0; i < n; i++) begin
+      quick[i] = when[i] >= early + 3;
+      for (int j = 0; j < n; j++)
+        if (who[j] != who[i] && (when[j] == when[i] || (j < i && when[j] >= when[i] - 3 && !quick[j])))
+          quick[i] = 0;
+      if (who[i] == r && when[i] == cycle)
+        return quick[i];
+    end
+    return 0;
+  endfunction
+
+  function automatic bit acceptance_near(int r, longint cycle);
+    longint gap;
+    for (int other = 0; other < READERS; other++) begin
+      if (other == r)
+        continue;
+      if (accept_count[other] > ACCEPTS && accept_cycle[other][accept_count[other] % ACCEPTS] >= cycle - LOOKUP_REACH)
+        return 1;
+      for (int n = 0; n < ACCEPTS && n < accept_count[other]; n++) begin
+        gap = accept_cycle[other][n] - cycle;
+        if (gap >= -LOOKUP_REACH && gap <= LOOKUP_REACH)
+          return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // A command taken alone, whose first beat carries samples.
+  function automatic bit first_beat_timed(int r, int c);
+    int s;
+    s = cmd_serial[r][c];
+    if (!cmd_eligible[r][c] || !cmd_alone[r][c] || cmd_mode[r][c] != MODE_STREAM || cmd_length[r][c] == 0)
+      return 0;
+    return !sector_closed[s % HISTORY] || cmd_offset[r][c] < length_min(s);
+  endfunction
+
+  // With its lookup granted at once, such a command loses at most one cycle at the bank. When its
+  // first request meets neither a write nor a held first request of another reader, its first
+  // beat comes at exactly UNCONTENDED_LATENCY. With the writer quiet no first request is ever
+  // held, so other lookups may be near.
+  function automatic int latency_ceiling(int r, int c, output bit exact);
+    int s;
+    bit quiet;
+    s = cmd_serial[r][c];
+    exact = 0;
+    if (!first_beat_timed(r, c))
+      return LATENCY_LIMIT;
+    if (!lookup_immediate(r, cmd_accept_cycle[r][c]))
+      return LATENCY_LIMIT;
+    quiet = !write_may_meet(s, cmd_offset[r][c], cmd_length[r][c], cmd_accept_time[r][c], 1'b1);
+    exact = !write_may_meet(s, cmd_offset[r][c], cmd_length[r][c], cmd_accept_time[r][c], 1'b0) &&
+            (quiet || (!cmd_others_waiting[r][c] && !acceptance_near(r, cmd_accept_cycle[r][c])));
+    return UNCONTENDED_LATENCY + 1;
+  endfunction
+
+  // Latency of the head command when this is its first presented beat, else -1, with the most it
+  // may be. Exact is set when it must be exactly UNCONTENDED_LATENCY.
+  function automatic int presented(int r, longint cycle, realtime t, output int ceiling, output bit exact);
     int c;
+    exact = 0;
+    ceiling = LATENCY_LIMIT;
     if (!beat_shown[r]) begin
       beat_shown[r] = 1;
       beat_shown_time[r] = t;
@@ -938,6 +1172,9 @@ package sbuf_ref;
     cmd_first_seen[r][c] = cycle;
     if (!cmd_eligible[r][c])
       return -1;
+    ceiling = latency_ceiling(r, c, exact);
+    if (exact)
+      uncontended_count++;
     return int'(cycle - 1 - cmd_accept_cycle[r][c]);
   endfunction
 
@@ -1016,6 +1253,8 @@ package sbuf_ref;
       message = "beat delivered with no command outstanding";
       return 0;
     end
+    transfer_time[r][transfer_count[r] % 2] = t;
+    transfer_count[r]++;
     c = cmd_head[r];
     if (count > 8) begin
       message = $sformatf("beat count %0d", count);

@@ -25,6 +25,7 @@ module sbuf_tb;
   logic smp_rst_n = 1'b0;
   logic apb_rst_n = 1'b0;
 
+  bit     core_clock_held = 1'b0;
   longint core_cycle = 0;
   int     core_low_cycles = 0;
   int     core_high_cycles = 0;
@@ -165,11 +166,13 @@ module sbuf_tb;
 
   // CLOCK GENERATION
 
-  task automatic run_clock(ref logic clock, input real period, input real phase);
+  task automatic run_clock(ref logic clock, input real period, input real phase, input bit core = 1'b0);
     real high;
     high = $floor(period * 500.0 + 0.5) / 1000.0;
     #(phase);
     forever begin
+      while (core && core_clock_held)
+        #(period);
       clock = 1'b1;
       #(high);
       clock = 1'b0;
@@ -223,7 +226,7 @@ module sbuf_tb;
              smp_period, apb_period);
 
     fork
-      run_clock(core_clk, core_period, 0.31);
+      run_clock(core_clk, core_period, 0.31, 1'b1);
       run_clock(smp_clk, smp_period, 0.57);
       run_clock(apb_clk, apb_period, 1.13);
       begin

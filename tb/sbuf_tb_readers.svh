@@ -1,7 +1,6 @@
   // READERS
 
   localparam int COMMAND_SLOTS = 512;
-  localparam int LATENCY_LIMIT = 10;
 
   logic [40:0] command_ring [4][COMMAND_SLOTS];  // gap, tag, offset, length
   int          command_pushed [4];
@@ -60,6 +59,8 @@
       realtime     now;
       string       message;
       int          latency;
+      bit          exact;
+      int          ceiling;
       bit          running;
       logic [40:0] entry;
       now = $realtime;
@@ -97,13 +98,16 @@
         if (rd_data_valid[r] === 1'b1) begin
           if (sbuf_ref::cmd_count[r] == 0)
             fail($sformatf("reader %0d: beat presented with no command outstanding", r));
-          latency = sbuf_ref::presented(r, core_cycle, now);
+          latency = sbuf_ref::presented(r, core_cycle, now, ceiling, exact);
           if (latency >= 0) begin
             latency_count++;
             if (latency > latency_max)
               latency_max = latency;
-            if (latency > LATENCY_LIMIT)
-              fail($sformatf("reader %0d: first beat %0d cycles after acceptance", r, latency));
+            if (latency > ceiling)
+              fail($sformatf("reader %0d: first beat %0d cycles after acceptance, %0d at most", r, latency, ceiling));
+            if (exact && latency != sbuf_ref::UNCONTENDED_LATENCY)
+              fail($sformatf("reader %0d: first beat %0d cycles after acceptance, %0d without contention", r, latency,
+                             sbuf_ref::UNCONTENDED_LATENCY));
           end
         end
         if (!data_ready)

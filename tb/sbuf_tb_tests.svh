@@ -247,6 +247,9 @@
       readers_drain();
     end
 
+    first_past_stream(base);
+    lockstep_contention(base);
+
     // back-to-back streams while the writer runs at full rate
     write_sector(4096);
     write_sector(4096);
@@ -269,6 +272,8 @@
     readers_drain();
     writer_settle();
 
+    lookups_at_commits();
+
     // error commands between reads
     for (int k = 0; k < 12; k++)
       for (int r = 0; r < 4; r++)
@@ -279,6 +284,78 @@
           default: random_read(r, sbuf_ref::pick_settled($realtime), 200);
         endcase
     readers_drain();
+  endtask
+
+  // Reader lead starts on the word that the stream requests in that cycle, and reader late on the
+  // same word a cycle later, while the stream's request still waits. First requests go before
+  // streaming ones, so neither first beat may come later than without contention.
+  task automatic first_past_stream(input int s);
+    int word;
+    for (int stream = 0; stream < 4; stream++)
+      for (int lead = 0; lead < 4; lead++)
+        for (int late = 0; late < 4; late++) begin
+          if (lead == stream || late == stream || late == lead)
+            continue;
+          for (int step = 1; step <= 6; step++) begin
+            word = sbuf_ref::random_below(200);
+            core_cycles(4);
+            queue_command(stream, tag_of(s), 16 * word, 16 * (step + 12));
+            core_cycles(step);
+            queue_command(lead, tag_of(s), 16 * (word + step) + sbuf_ref::random_below(9), 8);
+            core_cycles(1);
+            queue_command(late, tag_of(s), 16 * (word + step) + sbuf_ref::random_below(16), 8);
+            readers_drain();
+          end
+        end
+  endtask
+
+  // Four readers read one sector in lockstep, each a word ahead of the one looked up before it, so
+  // that their requests meet on one macro in every cycle. The writer adds sectors on the same banks,
+  // and in every other round the readers stall until their credits run out and then catch up.
+  task automatic lockstep_contention(input int s);
+    int word;
+    for (int round = 0; round < 16; round++) begin
+      word = sbuf_ref::random_below(120);
+      if (round % 4 == 0)
+        write_sector(1024);
+      core_cycles(4);
+      for (int r = 0; r < 4; r++) begin
+        queue_command(r, tag_of(s), 16 * (word + r), 1024);
+        core_cycles(1);
+      end
+      if (round % 2 == 1) begin
+        for (int r = 0; r < 4; r++)
+          ready_stall[r] = 1'b1;
+        core_cycles(60);
+        for (int r = 0; r < 4; r++)
+          ready_stall[r] = 1'b0;
+      end
+      readers_drain();
+    end
+    writer_settle();
+  endtask
+
+  // Lookups of the open sector meet its commit broadcasts at every phase. One reader at a time reads
+  // a little behind the commit point, away from the macros being written, so each first beat is
+  // timed as without contention.
+  task automatic lookups_at_commits();
+    int s;
+    int committed;
+    write_sector(4096);
+    write_sector(4096);
+    for (int k = 0; k < 160; k++) begin
+      s = newest();
+      committed = sbuf_ref::committed_words(s, $realtime);
+      if (sbuf_ref::serial_closed(s) || sbuf_ref::serial_open_sure(s) > $realtime || committed < 12) begin
+        core_cycles(4);
+        continue;
+      end
+      queue_command(k % 4, tag_of(s), 16 * (committed - 3 - sbuf_ref::random_below(8)) + sbuf_ref::random_below(16),
+                    8);
+      reader_wait(k % 4);
+      core_cycles(sbuf_ref::random_below(4));
+    end
+    writer_settle();
   endtask
 
   task automatic test_align();
@@ -403,6 +480,35 @@
     if (sbuf_ref::serial_start(first + 32) != 8180 || sbuf_ref::serial_start(first + 33) != 244)
       fail($sformatf("bench plan: sectors start at %0d and %0d, not across the wrap",
                      sbuf_ref::serial_start(first + 32), sbuf_ref::serial_start(first + 33)));
+
+    caught_up_drain();
+  endtask
+
+  // All four readers wait at the commit point of the open sector while the core clock stops and
+  // 30 words gather in the FIFO. Once it runs again the words commit one a cycle, and the four
+  // readers request each of them together.
+  task automatic caught_up_drain();
+    realtime stopped;
+    int s;
+    for (int round = 0; round < 4; round++) begin
+      write_samples(512, 8, 1'b1, 1'b0);
+      writer_settle();
+      s = newest();
+      for (int r = 0; r < 4; r++)
+        queue_command(r, tag_of(s), 16 * (24 + r + round) + sbuf_ref::random_below(16), 2000);
+      core_cycles(60);
+      @(negedge core_clk);
+      stopped = $realtime;
+      core_clock_held = 1'b1;
+      write_samples(480, 8, 1'b0, 1'b0);
+      writer_drain();
+      #(100.0);
+      core_clock_held = 1'b0;
+      sbuf_ref::core_clock_resumed(stopped, $realtime);
+      write_samples(1100, 8, 1'b0, 1'b1);
+      writer_settle();
+      readers_drain();
+    end
   endtask
 
   task automatic test_retire();
@@ -486,7 +592,13 @@
     writer_settle();
     readers_drain();
 
-    // PHASE D: the ring of entries turns over under random commands
+    // PHASE D: queued commands meet broadcasts of their entry around their lookup
+    queued_at_commits();
+    queued_at_retires();
+
+    stale_context_retire();
+
+    // PHASE E: the ring of entries turns over under random commands
     for (int r = 0; r < 4; r++)
       ready_percent[r] = 80;
     fork
@@ -512,6 +624,97 @@
     join
     writer_settle();
     readers_drain();
+  endtask
+
+  // Each reader runs a short command on a closed sector and queues one just behind the commit
+  // point of the open sector, so that the queued lookup meets commit broadcasts at every phase.
+  task automatic queued_at_commits();
+    int settled;
+    int s;
+    int r;
+    int committed;
+    write_sector(4096);
+    writer_settle();
+    settled = newest();
+    write_sector(4096);
+    write_sector(4096);
+    for (int k = 0; k < 400; k++) begin
+      r = k % 4;
+      s = newest();
+      committed = sbuf_ref::committed_words(s, $realtime);
+      if (reader_idle(r) && !sbuf_ref::serial_closed(s) && sbuf_ref::serial_open_sure(s) <= $realtime &&
+          committed >= 8) begin
+        queue_command(r, tag_of(settled), sbuf_ref::random_below(3000), sbuf_ref::random_range(96, 160));
+        queue_command(r, tag_of(s), 16 * (committed - 4) + sbuf_ref::random_below(16),
+                      sbuf_ref::random_range(8, 64));
+      end
+      core_cycles(sbuf_ref::random_range(1, 3));
+    end
+    writer_settle();
+    readers_drain();
+  endtask
+
+  // The sector of a queued command is retired at a swept delay after the command ahead of it
+  // starts, so that the retire lands before, at and after the queued lookup.
+  task automatic queued_at_retires();
+    int old;
+    int recent;
+    for (int r = 0; r < 4; r++)
+      for (int delay = 0; delay < 24; delay++) begin
+        write_sector(160);
+        for (int k = 0; k < 30; k++)
+          push_cycle(0, 1'b1, 1'b1);
+        write_sector(160);
+        writer_settle();
+        recent = newest();
+        old = recent - 31;
+        queue_command(r, tag_of(recent), sbuf_ref::random_below(9), 152);
+        queue_command(r, tag_of(old), sbuf_ref::random_below(32), 96);
+        core_cycles(delay);
+        write_sector(48);
+        writer_settle();
+        readers_drain();
+      end
+  endtask
+
+  // A reader that ran past the end of a short sector gets a command on the sector that retires it,
+  // together with the other three, so that its lookup waits. The retiring sector opens as the FIFO
+  // drains after a core clock stop, which makes its broadcasts come one a cycle during that wait.
+  task automatic stale_context_retire();
+    realtime stopped;
+    int cut;
+    int filler;
+    for (int r = 0; r < 4; r++)
+      for (int early = 0; early < 2; early++)
+        for (int delay = 0; delay < 9; delay++) begin
+          write_sector(16);
+          writer_settle();
+          cut = newest();
+          queue_command(r, tag_of(cut), 0, 32);
+          reader_wait(r);
+          for (int k = 0; k < 30; k++)
+            push_cycle(0, 1'b1, 1'b1);
+          write_sector(256);
+          writer_settle();
+          filler = newest();
+
+          @(negedge core_clk);
+          stopped = $realtime;
+          core_clock_held = 1'b1;
+          write_samples(160, 8, 1'b1, 1'b1);
+          writer_drain();
+          #(20.0);
+          core_clock_held = 1'b0;
+          sbuf_ref::core_clock_resumed(stopped, $realtime);
+          core_cycles(delay);
+          for (int q = 0; q < 4; q++)
+            if (q != r)
+              queue_command(q, tag_of(filler), 16 * sbuf_ref::random_below(12), 64);
+          core_cycles(early);
+          queue_command(r, (tag_of(cut) + 32) % 256, 0, 160);
+          writer_settle();
+          readers_drain();
+        end
   endtask
 
   task automatic test_sector();
@@ -578,6 +781,42 @@
     writer_settle();
     status_read(value);
     check_recent(1);
+
+    fifo_full();
+  endtask
+
+  // The core clock stops while a sector streams in at full rate, so the sample side finds the FIFO
+  // full. The sector closes with error after the words that found room, which the table entry
+  // settles, and the samples and end mark after it are dropped.
+  task automatic fifo_full();
+    logic [31:0] value;
+    realtime stopped;
+    int s;
+    apb_write_expect(ADDR_IRQ_STATUS, 32'h3, 4'h1, 1'b0);
+    writer_settle();
+    @(negedge core_clk);
+    stopped = $realtime;
+    core_clock_held = 1'b1;
+    write_samples(3000, 8, 1'b1, 1'b0);
+    writer_drain();
+    #(1000.0);
+    core_clock_held = 1'b0;
+    sbuf_ref::core_clock_resumed(stopped, $realtime);
+    sbuf_ref::fifo_overflow($realtime, 16 * (sbuf_ref::FIFO_ENTRIES - 4), 16 * (sbuf_ref::FIFO_ENTRIES + 4));
+    s = newest();
+    write_samples(40, 8, 1'b0, 1'b1);
+    writer_settle();
+    table_resolve(tag_of(s) % 32);
+    $display("FIFO full: sector tag %0d closed with error at %0d samples", tag_of(s), length_of(s));
+    status_read(value);
+    check_recent(1);
+    #(sbuf_ref::irq_window);
+    irq_status_check();
+
+    write_sector(300);
+    writer_settle();
+    status_read(value);
+    check_recent(2);
   endtask
 
   task automatic test_apb();
@@ -987,7 +1226,7 @@
   endtask
 
   function automatic real run_time_limit(string name);
-    if (name == "follow" || name == "reset_min")
+    if (name == "follow" || name == "reset_min" || name == "retire")
       return 90000.0;
     return 50000.0;
   endfunction
@@ -1022,6 +1261,7 @@
              commands_accepted, sbuf_ref::sector_count, host_transfers, apb_transfers, $realtime);
     if (latency_count > 0)
       $display("FIGURE reader_latency_cycles %0d", latency_max);
+    $display("first beats timed %0d, of which %0d without contention", latency_count, sbuf_ref::uncontended_count);
     if (figure_rate >= 0.0)
       $display("FIGURE reader_samples_per_cycle %0.4f", figure_rate);
     if (failures == 0)

@@ -11,8 +11,14 @@ the fixed architecture gave SR-1 to SR-5. Every finding was accepted, and the
 
 The last column names the run that covers each case: a testbench run
 (``+test=NAME``), the Murphi models (``make model``), the trial global route
-of the top, or a sign-off check. None of these has been run on the design
-yet, so the table records coverage and not results.
+of the top, or a sign-off check. Every bench run passes on the RTL and both
+models run without error. The trial global route of the top and the sign-off
+checks named here (``gatesim``, ``crossings`` on the final netlist, ``ir``)
+have not been run yet, so those rows stay open until the first full pass.
+The protocol models' counterexamples are kept in tests/cases/; the bench
+covers their cases through its latency and retire runs rather than by
+replaying each trace edge for edge, because the traces fix commit edges that
+the sample ports cannot force exactly.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +46,7 @@ yet, so the table records coverage and not results.
      - The first request is one word when the first beat lies in one word
        and a pair only when it spans two, and never passes the command's
        last word.
-     - ``+test=alignment`` (tail reads, one-word first beats)
+     - ``+test=align`` (tail reads, one-word first beats)
    * - DR-3
      - Three readers release queued first pairs together while a fourth
        starts. Four first requests meet on one macro and the last first
@@ -68,7 +74,7 @@ yet, so the table records coverage and not results.
      - The writer closes a sector at 4096 samples with ``error`` and drops
        samples until the next start. A start while a sector is open closes
        it with ``error``.
-     - ``+test=writer`` (over-long sectors, missing end mark)
+     - ``+test=sector`` (over-long sectors, missing end mark)
    * - DR-6
      - The platform's fakeram and fakeregfile views OR each write into the
        old word and ignore the write mask, so FIFO and table words read back
@@ -85,7 +91,7 @@ yet, so the table records coverage and not results.
      - medium
      - Each FIFO half is reset from both domains. SR-1 replaced the form of
        that reset path.
-     - ``+test=resets``, sign-off ``crossings``
+     - ``+test=reset`` and ``+test=reset_min``, sign-off ``crossings``
    * - DR-8
      - With APB strictly last on the table port, four readers with short
        commands starve it. As a fifth round-robin slot, APB pushes a
@@ -148,7 +154,7 @@ yet, so the table records coverage and not results.
        two-flop synchronizer in its own clock, so assertion and release are
        both synchronous. The APB and core handshakes do the same. The
        minimum reset length includes these synchronizers.
-     - ``+test=resets`` (each reset alone in mid-traffic, at 100 ns, in each
+     - ``+test=reset`` and ``+test=reset_min`` (each reset alone in mid-traffic, at 100 ns, in each
        cycle of a crossing), sign-off ``crossings``
    * - SR-2
      - A reader has delivered every committed sample of an open sector when

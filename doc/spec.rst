@@ -517,8 +517,11 @@ either the sample or the core domain therefore flushes the FIFO.
 
 The core synchronizer's output passes one register in the top
 (``core_rst_q1``), which feeds each partition's ``rst_n``. Each partition
-registers it once more, and top core logic uses the second stage in the top
-(``core_rst_q2``), so all core registers leave reset in the same cycle.
+registers it once more. Each top unit (each reader, the descriptor manager,
+the FIFO's core half, the host bus pipeline and the APB core side) has its
+own copy of the second stage, fed from ``core_rst_q1``, so all core registers
+leave reset in the same cycle and no single register drives a reset across
+the die.
 
 Each reset alone
 ----------------

@@ -123,17 +123,36 @@ module sbuf (
   );
 
   // CORE RESET PIPELINE
-  // The banks take the first stage and register it once more inside, so that they leave reset
-  // in the same cycle as the top logic on the second stage.
-  reg core_rst_q1;
-  reg core_rst_q2;
+  // The banks take the first stage and register it once more inside. Each top unit has its
+  // own second stage, placed with the unit, so that a unit's reset fans out locally and every
+  // core register leaves reset in the same cycle as the banks. The stages are kept apart,
+  // because synthesis would otherwise merge the equal flops into one net across the die.
+  reg       core_rst_q1;
+  reg [3:0] reader_rst_q2;
+  reg       desc_rst_q2;
+  reg       fifo_rst_q2;
+  reg       host_rst_q2;
+  reg       apb_rst_q2;
 
-  always @(posedge core_clk) begin
+  always @(posedge core_clk)
     core_rst_q1 <= core_rst_sync_n;
-    core_rst_q2 <= core_rst_q1;
-  end
 
-  wire core_reset = ~core_rst_q2;
+  genvar unit;
+  generate
+    for (unit = 0; unit < 4; unit = unit + 1) begin : g_reader_reset
+      (* keep *) always @(posedge core_clk) reader_rst_q2[unit] <= core_rst_q1;
+    end
+  endgenerate
+
+  (* keep *) always @(posedge core_clk) desc_rst_q2 <= core_rst_q1;
+  (* keep *) always @(posedge core_clk) fifo_rst_q2 <= core_rst_q1;
+  (* keep *) always @(posedge core_clk) host_rst_q2 <= core_rst_q1;
+  (* keep *) always @(posedge core_clk) apb_rst_q2 <= core_rst_q1;
+
+  wire desc_reset = ~desc_rst_q2;
+  wire fifo_core_reset = ~fifo_rst_q2;
+  wire host_reset = ~host_rst_q2;
+  wire apb_core_reset = ~apb_rst_q2;
   wire smp_reset = ~smp_rst_sync_n;
   wire apb_reset = ~apb_rst_sync_n;
 
@@ -145,7 +164,7 @@ module sbuf (
   // HOST BUS
   sbuf_host_pipe u_host_pipe (
     .core_clk       (core_clk),
-    .reset          (core_reset),
+    .reset          (host_reset),
     .scan_en        (scan_en),
     .host_in_data   (host_in_data),
     .host_in_valid  (host_in_valid),
@@ -193,7 +212,7 @@ module sbuf (
     .entry          (entry),
     .full           (fifo_full),
     .core_clk       (core_clk),
-    .core_reset     (core_reset),
+    .core_reset     (fifo_core_reset),
     .smp_rst_n      (smp_rst_n),
     .flush          (fifo_flush),
     .out_valid      (fifo_valid),
@@ -234,7 +253,7 @@ module sbuf (
 
   sbuf_desc u_desc (
     .core_clk        (core_clk),
-    .reset           (core_reset),
+    .reset           (desc_reset),
     .fifo_valid      (fifo_valid),
     .fifo_data       (fifo_data),
     .fifo_count      (fifo_count),
@@ -287,7 +306,7 @@ module sbuf (
     .apb_irq         (apb_irq),
     .write_enable    (write_enable),
     .core_clk        (core_clk),
-    .core_reset      (core_reset),
+    .core_reset      (apb_core_reset),
     .apb_rst_n       (apb_rst_n),
     .status_next_tag (status_next_tag),
     .status_open     (status_open),
@@ -343,7 +362,7 @@ module sbuf (
     .RETURN_DEPTH (RETURN_DEPTH)
   ) u_reader0 (
     .core_clk      (core_clk),
-    .rst_n         (core_rst_q2),
+    .rst_n         (reader_rst_q2[0]),
     .cmd_valid     (rd0_cmd_valid),
     .cmd_ready     (rd0_cmd_ready),
     .cmd_tag       (rd0_cmd_tag),
@@ -383,7 +402,7 @@ module sbuf (
     .RETURN_DEPTH (RETURN_DEPTH)
   ) u_reader1 (
     .core_clk      (core_clk),
-    .rst_n         (core_rst_q2),
+    .rst_n         (reader_rst_q2[1]),
     .cmd_valid     (rd1_cmd_valid),
     .cmd_ready     (rd1_cmd_ready),
     .cmd_tag       (rd1_cmd_tag),
@@ -423,7 +442,7 @@ module sbuf (
     .RETURN_DEPTH (RETURN_DEPTH)
   ) u_reader2 (
     .core_clk      (core_clk),
-    .rst_n         (core_rst_q2),
+    .rst_n         (reader_rst_q2[2]),
     .cmd_valid     (rd2_cmd_valid),
     .cmd_ready     (rd2_cmd_ready),
     .cmd_tag       (rd2_cmd_tag),
@@ -463,7 +482,7 @@ module sbuf (
     .RETURN_DEPTH (RETURN_DEPTH)
   ) u_reader3 (
     .core_clk      (core_clk),
-    .rst_n         (core_rst_q2),
+    .rst_n         (reader_rst_q2[3]),
     .cmd_valid     (rd3_cmd_valid),
     .cmd_ready     (rd3_cmd_ready),
     .cmd_tag       (rd3_cmd_tag),

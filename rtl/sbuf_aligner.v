@@ -4,7 +4,7 @@ module sbuf_aligner (
   input  [3:0]   low,           // bank of the current word, first sample in its low half
   input  [3:0]   high,          // bank of the current word, first sample in its high half
   input  [2:0]   shift,         // first sample inside that half
-  input  [3:0]   count,
+  input  [7:0]   lanes,         // lanes that carry samples, from flops
   output [63:0]  beat
 );
 
@@ -41,8 +41,8 @@ module sbuf_aligner (
   // LANE MASK
   genvar k;
   generate
-    for (k = 0; k < 8; k = k + 1) begin : lanes
-      assign beat[8*k +: 8] = (count > k) ? shift_one[8*k +: 8] : 8'd0;
+    for (k = 0; k < 8; k = k + 1) begin : lane
+      assign beat[8*k +: 8] = {8{lanes[k]}} & shift_one[8*k +: 8];
     end
   endgenerate
 

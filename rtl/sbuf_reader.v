@@ -64,6 +64,9 @@ module sbuf_reader #(parameter RETURN_DEPTH = 6) (
 
   // ISSUE TO ORDER RESTORE
   wire        command_waiting;
+  wire [7:0]  lookup_tag;
+  wire [11:0] lookup_offset;
+  wire [12:0] lookup_length;
   wire [13:0] command_end;
   wire [1:0]  resolve_bank;
   wire        resolve_ok;
@@ -73,6 +76,7 @@ module sbuf_reader #(parameter RETURN_DEPTH = 6) (
   wire        issue_word;
   wire        issue_done;
   wire        words_arrived;
+  wire [7:0]  align_lanes;
   wire [3:0]  align_low;
   wire [3:0]  align_high;
   wire [2:0]  align_shift;
@@ -135,6 +139,9 @@ module sbuf_reader #(parameter RETURN_DEPTH = 6) (
     .rt_pop          (rt_pop),
     .rt_fill         (rt_fill),
     .command_waiting (command_waiting),
+    .lookup_tag      (lookup_tag),
+    .lookup_offset   (lookup_offset),
+    .lookup_length   (lookup_length),
     .command_end     (command_end),
     .resolve_bank    (resolve_bank),
     .resolve_ok      (resolve_ok),
@@ -152,9 +159,9 @@ module sbuf_reader #(parameter RETURN_DEPTH = 6) (
   ) u_order (
     .core_clk        (core_clk),
     .rst_n           (rst_n),
-    .command_tag     (command_tag),
-    .command_offset  (command_offset),
-    .command_length  (command_length),
+    .command_tag     (lookup_tag),
+    .command_offset  (lookup_offset),
+    .command_length  (lookup_length),
     .command_end     (command_end),
     .command_waiting (command_waiting),
     .resolve         (lk_data_valid),
@@ -181,6 +188,7 @@ module sbuf_reader #(parameter RETURN_DEPTH = 6) (
     .beat_count      (beat_count),
     .beat_last       (beat_last),
     .beat_error      (beat_error),
+    .align_lanes     (align_lanes),
     .align_low       (align_low),
     .align_high      (align_high),
     .align_shift     (align_shift)
@@ -192,7 +200,7 @@ module sbuf_reader #(parameter RETURN_DEPTH = 6) (
     .low       (align_low),
     .high      (align_high),
     .shift     (align_shift),
-    .count     (beat_count),
+    .lanes     (align_lanes),
     .beat      (beat_data)
   );
 

@@ -38,6 +38,9 @@ module sbuf_reader_issue #(
 
   // TO THE ORDER RESTORE
   output            command_waiting,   // accepted, lookup not yet answered
+  output reg [7:0]  lookup_tag,        // the command register, one edge later
+  output reg [11:0] lookup_offset,
+  output reg [12:0] lookup_length,
   output reg [13:0] command_end,       // offset plus length
   output     [1:0]  resolve_bank,
   output            resolve_ok,
@@ -50,60 +53,62 @@ module sbuf_reader_issue #(
 );
 
   // LOOKUP PORT
-  // The order restore accepts the next command only after this one has left the lookup stage,
-  // so the lookups of one reader are always at least five cycles apart.
+  // The table's grant and read address are one cycle's work from the command register in the
+  // east column, so the request is an OR of two flops and the index comes straight from the
+  // command register. The order restore accepts the next command only after this one has left
+  // the lookup stage, so the lookups of one reader are always at least five cycles apart.
   reg command_pending;
-  reg lookup_wait;
-
-  wire lookup_start = lk_req & lk_grant;
+  reg request_pending;
 
   assign command_waiting = command_new | command_pending;
-  assign lk_req = command_waiting & ~lookup_wait;
+  assign lk_req = command_new | request_pending;
   assign lk_index = command_tag[4:0];
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
       command_pending <= 1'b0;
-      lookup_wait <= 1'b0;
+      request_pending <= 1'b0;
     end else begin
       command_pending <= command_waiting & ~lk_data_valid;
-      lookup_wait <= (lookup_wait & ~lk_data_valid) | lookup_start;
+      request_pending <= lk_req & ~lk_grant;
     end
   end
 
-  // COMMAND PRECOMPUTE
-  // The table answers two edges after acceptance at the earliest, so everything that depends
-  // on the command alone is registered once and meets the entry as a flop output.
-  reg [7:0] command_last;              // last word of the command inside the sector
-  reg       command_beyond;            // the command reaches past the largest sector
-  reg       command_spans;             // the first beat reaches into the second word
-  reg       command_empty;
-  reg [8:0] second_word;               // first word plus one
-  reg [8:0] third_word;                // first word plus two
+  // COMMAND COPY
+  // The command register is read here only from the lookup answer on, at least two edges
+  // after acceptance, so a plain copy one edge later keeps the spine crossing free of logic.
+  always @(posedge core_clk) begin
+    lookup_tag <= command_tag;
+    lookup_offset <= command_offset;
+    lookup_length <= command_length;
+  end
 
-  wire [13:0] end_next = {2'b00, command_offset} + {1'b0, command_length};
+  // COMMAND WORDS
+  wire [13:0] end_now = {2'b00, lookup_offset} + {1'b0, lookup_length};
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [13:0] final_next = end_next - 14'd1;
+  wire [13:0] final_now = end_now - 14'd1;
   /* verilator lint_on UNUSEDSIGNAL */
-  wire [7:0]  last_next = (final_next[13:12] != 2'b00) ? 8'hff : final_next[11:4];
-  wire [8:0]  first_word = {1'b0, command_offset[11:4]};
-  wire [8:0]  second_next = first_word + 9'd1;
+  wire        command_beyond = (final_now[13:12] != 2'b00);        // past the largest sector
+  wire [7:0]  command_last = command_beyond ? 8'hff : final_now[11:4];
+  wire        command_empty = (lookup_length == 13'd0);
+  wire [8:0]  first_word = {1'b0, lookup_offset[11:4]};
+  wire [8:0]  second_word = first_word + 9'd1;
+  wire [8:0]  third_word = first_word + 9'd2;
+
+  // The first beat reaches into the second word when the lane and the length pass 16 and that
+  // word is inside the largest sector, which the short compares below give without the sum.
+  wire [4:0]  lane_room = 5'd17 - {1'b0, lookup_offset[3:0]};
+  wire        command_spans = (lookup_offset[3:0] >= 4'd9) & (lookup_offset[11:4] != 8'hff)
+                            & ((lookup_length[12:4] != 9'd0) | ({1'b0, lookup_length[3:0]} >= lane_room));
 
   always @(posedge core_clk) begin
-    if (command_new) begin
-      command_end <= end_next;
-      command_last <= last_next;
-      command_beyond <= (final_next[13:12] != 2'b00);
-      command_spans <= (command_offset[3:0] >= 4'd9) & (second_next <= {1'b0, last_next});
-      second_word <= second_next;
-      third_word <= first_word + 9'd2;
-      command_empty <= (command_length == 13'd0);
-    end
+    if (lk_data_valid)
+      command_end <= end_now;
   end
 
   // ENTRY MERGE
   // A read that meets a table write returns the old entry, so the broadcast of that edge wins.
-  wire        merge = bc_valid & (bc_index == command_tag[4:0]);
+  wire        merge = bc_valid & (bc_index == lookup_tag[4:0]);
   wire        entry_valid = merge | lk_data[45];
   wire        entry_closed = merge ? bc_closed : lk_data[44];
   wire [7:0]  entry_tag = merge ? bc_tag : lk_data[42:35];
@@ -112,12 +117,12 @@ module sbuf_reader_issue #(
   wire [8:0]  entry_commit = merge ? bc_commit : lk_data[8:0];
 
   // COMMAND CHECKS
-  wire tag_match = entry_valid & (entry_tag == command_tag);
-  wire past_end = entry_closed & ({1'b0, command_offset} >= entry_length);
+  wire tag_match = entry_valid & (entry_tag == lookup_tag);
+  wire past_end = entry_closed & ({1'b0, lookup_offset} >= entry_length);
   wire command_ok = tag_match & ~command_empty & ~past_end;
 
   assign resolve_ok = command_ok;
-  assign resolve_over = entry_closed & (command_end > {1'b0, entry_length});
+  assign resolve_over = entry_closed & (end_now > {1'b0, entry_length});
   assign resolve_length = entry_length;
 
   // BANK CREDITS
@@ -172,7 +177,7 @@ module sbuf_reader_issue #(
   // Behind the commit check, an offset past the end of a closed sector can only lie in its
   // partial last word, since a closed entry commits exactly ceil(length / 16) words. The
   // request decision checks that case alone, which needs no full-width compare.
-  wire        tail_past = entry_closed & first_is_last & (entry_length[3:0] != 4'd0) & (command_offset[3:0] >= entry_length[3:0]);
+  wire        tail_past = entry_closed & first_is_last & (entry_length[3:0] != 4'd0) & (lookup_offset[3:0] >= entry_length[3:0]);
   wire        first_go = tag_match & ~command_empty & ~tail_past & first_fits;
   wire        second_go = first_go & second_fits;
 
@@ -232,9 +237,9 @@ module sbuf_reader_issue #(
   always @(posedge core_clk) begin
     if (lk_data_valid) begin
       issue_closed <= entry_closed;
-      issue_lane <= command_offset[3:0];
-      issue_index <= command_tag[4:0];
-      issue_tag <= command_tag;
+      issue_lane <= lookup_offset[3:0];
+      issue_index <= lookup_tag[4:0];
+      issue_tag <= lookup_tag;
       issue_start <= entry_start;
       issue_next <= ~first_fits ? first_word : second_fits ? third_word : second_word;
       issue_last <= command_last;

@@ -39,10 +39,11 @@ module sbuf_reader_order #(
 
   // BEAT
   input         beat_space,
-  output        beat_valid,
+  output        beat_valid,         // a beat can leave, before the output buffer's space
   output [3:0]  beat_count,
   output        beat_last,
   output        beat_error,
+  output [7:0]  align_lanes,        // lanes below the count
   output reg [3:0] align_low,      // bank of the current word, next sample in its low half
   output reg [3:0] align_high,     // the same with the next sample in its high half
   output reg [2:0] align_shift     // next sample inside that half
@@ -116,13 +117,20 @@ module sbuf_reader_order #(
   reg [4:0]               current_index;
   reg [7:0]               current_tag;
   reg [1:0]               current_bank;       // bank of the word that holds the next sample
+  reg [3:0]               current_pick;       // the same, one-hot
   reg [3:0]               current_lane;       // next sample inside that word
+  reg                     current_ends;       // the next data beat ends that word
+  reg                     current_spills;     // and reaches into the word after it
   reg [12:0]              current_position;   // next sample inside the sector
   reg [12:0]              current_left;       // samples still to deliver
+  reg                     current_empty;      // left is 0
   reg                     current_few;        // left is 8 or less
+  reg [3:0]               current_size;       // left, at most 8
+  reg [7:0]               current_lanes;      // lanes below the size
   reg [13:0]              current_end;        // position plus left
   reg [COUNT_WIDTH-1:0]   current_requested;  // words requested for it
   reg [COUNT_WIDTH-1:0]   current_popped;     // words taken from the heads
+  reg                     current_drained;    // every requested word taken
 
   // QUEUED COMMAND
   reg                     queued_valid;
@@ -137,24 +145,24 @@ module sbuf_reader_order #(
   reg [COUNT_WIDTH-1:0]   queued_requested;
 
   // BEAT DECISION
-  // Only the head valid bits arrive late. Everything else comes from flops, and each bank's
-  // pop is a short term of its own head valid and its neighbour's.
+  // Only the head valid bits and beat_space arrive late. The flags on the remaining count and
+  // the word position are registered one cycle ahead, so the beat controls that travel to the
+  // east column are a gate or two from flops, and each bank's pop is a short term of its own
+  // head valid and its neighbour's.
   wire       few = current_few;
-  wire [3:0] size = few ? current_left[3:0] : 4'd8;
+  wire [3:0] size = current_size;
   wire [4:0] span = {1'b0, current_lane} + {1'b0, size};
-  wire       needs_next = (span > 5'd16);
+  wire       needs_next = current_spills;
   wire [1:0] next_bank = current_bank + 2'd1;
-  wire [3:0] current_pick = 4'b0001 << current_bank;
   wire [3:0] next_pick = {current_pick[2:0], current_pick[3]};
   wire [3:0] valid_above = {rt_valid[0], rt_valid[3:1]};     // bank b+1 at position b
   wire [3:0] valid_below = {rt_valid[2:0], rt_valid[3]};     // bank b-1 at position b
   wire [3:0] complete = rt_valid & (valid_above | {4{~needs_next}});
-  wire       drained = (current_requested == current_popped);
-  wire       data_mode = current_active & ~current_retired & (current_left != 13'd0);
-  wire       error_mode = current_active & (current_retired ? drained : (current_left == 13'd0));
-  wire       discarding = current_active & current_retired & ~drained;
+  wire       data_mode = current_active & ~current_retired & ~current_empty;
+  wire       error_mode = current_active & (current_retired ? current_drained : current_empty);
+  wire       discarding = current_active & current_retired & ~current_drained;
   wire       take = data_mode & beat_space;
-  wire       pop_current = span[4] | few;        // a data beat ends the current word
+  wire       pop_current = current_ends | few;   // a data beat ends the current word
   wire       pop_next = few & needs_next;         // and the next one with it
   wire       take_current = take & pop_current;
   wire       take_next = take & pop_next;
@@ -165,10 +173,11 @@ module sbuf_reader_order #(
   wire       transfer = queued_valid & (finish | ~current_active);
 
   assign rt_pop = (current_pick & ((complete & {4{take_current}}) | (rt_valid & {4{discarding}}))) | (next_pick & rt_valid & valid_below & {4{take_next}});
-  assign beat_valid = data_fire | error_fire;
-  assign beat_count = data_mode ? size : 4'd0;
+  assign beat_valid = (data_mode & ((current_pick & complete) != 4'd0)) | error_mode;
+  assign beat_count = {4{data_mode}} & size;
   assign beat_last = ~data_mode | few;
   assign beat_error = ~data_mode | (few & current_error);
+  assign align_lanes = {8{data_mode}} & current_lanes;
 
   // SECTOR CLOSE AND RETIRE
   // A close cuts the command at the sector's final length. A command already at that point
@@ -197,7 +206,6 @@ module sbuf_reader_order #(
   wire                   issue_to_current = issue_word & ~stage_valid & ~queued_valid;
   wire                   issue_to_queued = issue_word & ~stage_valid & queued_valid;
   wire [COUNT_WIDTH-1:0] queued_requested_next = queued_requested + {{(COUNT_WIDTH-1){1'b0}}, issue_to_queued};
-  wire [1:0]             popped_now = data_fire ? {pop_next, pop_current & ~pop_next} : {1'b0, discard};
 
   // CONTEXT UPDATE
   // A data beat is the latest decision of the cycle, so it selects last. A beat implies an
@@ -231,20 +239,93 @@ module sbuf_reader_order #(
     end
   end
 
+  // Both outcomes of the data beat are counted and compared ahead of it, as for the context.
+  wire                   transfer_kept = queued_valid & (error_fire | ~current_active);
+  wire [COUNT_WIDTH-1:0] requested_more = current_requested + {{(COUNT_WIDTH-1){1'b0}}, issue_to_current};
+  wire [COUNT_WIDTH-1:0] requested_fire = handover ? queued_requested_next : requested_more;
+  wire [COUNT_WIDTH-1:0] requested_kept = resolve_current ? stage_requested :
+                                          transfer_kept ? queued_requested_next : requested_more;
+  wire [COUNT_WIDTH-1:0] popped_fire = handover ? {COUNT_WIDTH{1'b0}} :
+                                       current_popped + {{(COUNT_WIDTH-2){1'b0}}, pop_next, pop_current & ~pop_next};
+  wire [COUNT_WIDTH-1:0] popped_kept = (resolve_current | transfer_kept) ? {COUNT_WIDTH{1'b0}} :
+                                       current_popped + {{(COUNT_WIDTH-1){1'b0}}, discard};
+
   always @(posedge core_clk) begin
     if (!rst_n) begin
       current_requested <= {COUNT_WIDTH{1'b0}};
       current_popped <= {COUNT_WIDTH{1'b0}};
-    end else if (resolve_current) begin
-      current_requested <= stage_requested;
-      current_popped <= {COUNT_WIDTH{1'b0}};
-    end else if (transfer) begin
-      current_requested <= queued_requested_next;
-      current_popped <= {COUNT_WIDTH{1'b0}};
+      current_drained <= 1'b1;
+    end else if (data_fire) begin
+      current_requested <= requested_fire;
+      current_popped <= popped_fire;
+      current_drained <= (requested_fire == popped_fire);
     end else begin
-      current_requested <= current_requested + {{(COUNT_WIDTH-1){1'b0}}, issue_to_current};
-      current_popped <= current_popped + {{(COUNT_WIDTH-2){1'b0}}, popped_now};
+      current_requested <= requested_kept;
+      current_popped <= popped_kept;
+      current_drained <= (requested_kept == popped_kept);
     end
+  end
+
+  // REMAINING COUNT
+  // The flags are formed for every candidate count before the selects, so neither a close nor
+  // the late beat decision waits for a compare on the chosen count. Whether the next beat ends
+  // its word or spills over is taken from the lane and the count side by side, not from the
+  // lane plus the size.
+  function [15:0] left_flags;          // ends, spills, empty, few, size and lanes of a count
+    input [3:0]  lane;
+    input [12:0] left;
+    reg          full;
+    reg   [3:0]  count;
+    reg   [4:0]  reach;
+    begin
+      full = (left[12:3] != 10'd0);
+      count = (left <= 13'd8) ? left[3:0] : 4'd8;
+      reach = {1'b0, lane} + {2'b00, left[2:0]};
+      left_flags = {full ? lane[3] : reach[4],
+                    full ? (lane > 4'd8) : (reach > 5'd16),
+                    left == 13'd0, left <= 13'd8, count, ~(8'hff << count)};
+    end
+  endfunction
+
+  wire [12:0] left_fire = handover ? queued_limit :
+                          current_short ? current_room_after : current_left - {9'd0, size};
+  wire [12:0] left_kept = resolve_current ? stage_left :
+                          transfer ? queued_limit :
+                          current_short ? current_room : current_left;
+  // A close only shortens the count, so the next beat still ends its word or spills into the
+  // next one if it did before and the final length passes that word's end. That compare is
+  // against a flop-derived boundary and runs beside the length compare of the close.
+  wire [13:0] boundary_kept = {{1'b0, current_position[12:4]} + 10'd1, 4'd0};
+  wire [13:0] boundary_fire = {{1'b0, current_after[12:4]} + 10'd1, 4'd0};
+  wire [15:0] flags_stream = left_flags(span[3:0], current_left - {9'd0, size});
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [15:0] flags_cut_fire = left_flags(span[3:0], current_room_after);
+  wire [15:0] flags_cut_kept = left_flags(current_lane, current_room);
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [1:0]  reach_cut_fire = {flags_stream[15] & ({1'b0, bc_length} >= boundary_fire),
+                                flags_stream[14] & ({1'b0, bc_length} > boundary_fire)};
+  wire [1:0]  reach_cut_kept = {current_ends & ({1'b0, bc_length} >= boundary_kept),
+                                current_spills & ({1'b0, bc_length} > boundary_kept)};
+
+  wire [15:0] flags_fire = handover ? left_flags(queued_position[3:0], queued_limit) :
+                          current_short ? {reach_cut_fire, flags_cut_fire[13:0]} : flags_stream;
+  wire [15:0] flags_kept = resolve_current ? left_flags(command_offset[3:0], stage_left) :
+                          transfer ? left_flags(queued_position[3:0], queued_limit) :
+                          current_short ? {reach_cut_kept, flags_cut_kept[13:0]} :
+                          {current_ends, current_spills, current_empty, current_few, current_size, current_lanes};
+
+  // WORD POSITION
+  wire [1:0] bank_fire = handover ? queued_bank : current_bank + {1'b0, span[4]};
+  wire [1:0] bank_kept = resolve_current ? stage_bank : transfer ? queued_bank : discard ? next_bank : current_bank;
+  wire [3:0] lane_fire = handover ? queued_position[3:0] : span[3:0];
+  wire [3:0] lane_kept = resolve_current ? command_offset[3:0] : transfer ? queued_position[3:0] : current_lane;
+
+  always @(posedge core_clk) begin
+    current_left <= data_fire ? left_fire : left_kept;
+    {current_ends, current_spills, current_empty, current_few, current_size, current_lanes} <= data_fire ? flags_fire : flags_kept;
+    current_bank <= data_fire ? bank_fire : bank_kept;
+    current_pick <= 4'b0001 << (data_fire ? bank_fire : bank_kept);
+    current_lane <= data_fire ? lane_fire : lane_kept;
   end
 
   always @(posedge core_clk) begin
@@ -253,19 +334,11 @@ module sbuf_reader_order #(
         current_error <= queued_error | queued_short;
         current_index <= queued_index;
         current_tag <= queued_tag;
-        current_bank <= queued_bank;
-        current_lane <= queued_position[3:0];
         current_position <= queued_position;
-        current_left <= queued_limit;
-        current_few <= (queued_limit <= 13'd8);
         current_end <= queued_limit_end;
       end else begin
         current_error <= current_error | current_short;
-        current_bank <= current_bank + {1'b0, span[4]};
-        current_lane <= span[3:0];
         current_position <= current_after;
-        current_left <= current_short ? current_room_after : current_left - {9'd0, size};
-        current_few <= current_short ? (current_room_after <= 13'd8) : (current_left <= 13'd16);
         if (current_short)
           current_end <= {1'b0, bc_length};
       end
@@ -273,31 +346,18 @@ module sbuf_reader_order #(
       current_error <= stage_error;
       current_index <= command_tag[4:0];
       current_tag <= command_tag;
-      current_bank <= stage_bank;
-      current_lane <= command_offset[3:0];
       current_position <= {1'b0, command_offset};
-      current_left <= stage_left;
-      current_few <= (stage_left <= 13'd8);
       current_end <= stage_end;
     end else if (transfer) begin
       current_error <= queued_error | queued_short;
       current_index <= queued_index;
       current_tag <= queued_tag;
-      current_bank <= queued_bank;
-      current_lane <= queued_position[3:0];
       current_position <= queued_position;
-      current_left <= queued_limit;
-      current_few <= (queued_limit <= 13'd8);
       current_end <= queued_limit_end;
     end else begin
       current_error <= current_error | current_short;
-      if (current_short) begin
-        current_left <= current_room;
-        current_few <= (current_room <= 13'd8);
+      if (current_short)
         current_end <= current_room_raw[13] ? {1'b0, current_position} : {1'b0, bc_length};
-      end
-      if (discard)
-        current_bank <= next_bank;
     end
   end
 

@@ -47,8 +47,9 @@ module sbuf_reader_port (
   end
 
   // OUTPUT BUFFER
-  // The spine sends a beat only while the spare entry is empty, so data_ready reaches the pop
-  // logic through the spare valid flop alone.
+  // The spine takes a beat only while the spare entry is empty, so data_ready reaches the pop
+  // logic through the spare valid flop alone. The spine's beat_valid leaves out that space
+  // term to save a round trip over the spine, and the same flop gates it here.
   reg        spare_valid;
   reg        spare_last;
   reg [63:0] spare_data;
@@ -56,6 +57,7 @@ module sbuf_reader_port (
   reg        spare_error;
 
   wire load = ~data_valid | data_ready;
+  wire arrive = beat_valid & ~spare_valid;
 
   assign beat_space = ~spare_valid;
 
@@ -82,13 +84,13 @@ module sbuf_reader_port (
         data_last <= beat_valid & beat_last;
         data_error <= beat_valid & beat_error;
       end
-    end else if (beat_valid) begin
+    end else if (arrive) begin
       spare_valid <= 1'b1;
     end
   end
 
   always @(posedge core_clk) begin
-    if (beat_valid & ~load) begin
+    if (arrive & ~load) begin
       spare_data <= beat_data;
       spare_count <= beat_count;
       spare_last <= beat_last;

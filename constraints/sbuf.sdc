@@ -1,6 +1,6 @@
 # MODE
-# Without a sign-off mode the flow times func with scan_en and test_mode free, so that it
-# also repairs the shift paths.
+# Without a sign-off mode the flow times func with scan_en free, so that it also repairs the
+# shift paths.
 if {[info exists ::SIGNOFF_MODE]} {
   set constraint_mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -59,6 +59,18 @@ if {$constraint_mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
   # Shift mode bypasses the reset synchronizers
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  # The flow leaves scan_en free, so that it also repairs the shift paths, but holds
+  # test_mode low. Left free at the functional period, test_mode would take the reset pins
+  # through the synchronizer bypass to the APB outputs, a path that only shift mode has.
+  set_case_analysis 0 [get_ports test_mode]
+  # Each partition ties its scan outputs low until its chains are stitched, and its timing
+  # view then has no arc to them. Only while that holds, the flow takes the pins as constant.
+  foreach pin [get_pins {u_bank*/scan_out[*]}] {
+    if {[llength [get_timing_edges -to $pin]] == 0} {
+      set_case_analysis 0 $pin
+    }
+  }
 }
 
 # DRIVE AND LOAD

@@ -6,6 +6,8 @@
     "rtl/sbuf_bank_request_queue.v",
     "rtl/sbuf_bank_return_queue.v",
     "rtl/sbuf_bank_arbiter.v",
+    "rtl/sbuf_bank_pair_select.v",
+    "rtl/sbuf_bank_half_merge.v",
     "rtl/sbuf_bank.v"
   ],
   "inc": [],

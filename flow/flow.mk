@@ -57,10 +57,13 @@ BANK_RTL = rtl/sbuf_bank.v \
   rtl/sbuf_ram_256x128.v rtl/sbuf_clock_gate.v
 BANK_SDC = constraints/sbuf_bank.sdc
 BANK = $(FLOW_BUILD)/sbuf_bank
+# At a target density of 0.60 the placer packed the logic into the two middle pin
+# channels, and its own wires crowded the band under the macros. 0.45 spreads it over
+# all four.
 sbuf_bank_settings = SDC_FILE=$(BANK_SDC) \
   MACRO_LEFS=$(ASAP7)/lef/fakeram_256x128.lef \
   MACRO_LIBS=$(ASAP7)/lib/NLDM/fakeram_256x128.lib \
-  MAX_ROUTING_LAYER=M5 PLACE_DENSITY=0.60
+  MAX_ROUTING_LAYER=M5 PLACE_DENSITY=0.45
 
 .PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-abstract
 
@@ -101,9 +104,12 @@ TOP_RTL = $(filter-out rtl/sbuf_bank%.v rtl/sbuf_ram_256x128.v,\
   $(sort $(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(FLOW_ROOT)/rtl/*.v))))
 TOP_SDC = constraints/sbuf.sdc
 TOP = $(FLOW_BUILD)/sbuf
+# The reset pins are asynchronous. The placement check accepts them without an input
+# delay, and the synchronizer stages that only they reach, as long as the SDC bounds them.
 sbuf_settings = SDC_FILE=$(TOP_SDC) \
   MACRO_LEFS="$(ASAP7)/lef/fakeregfile_32x46.lef $(BANK)/sbuf_bank.lef" \
   MACRO_LIBS="$(ASAP7)/lib/NLDM/fakeregfile_32x46.lib $(BANK)/sbuf_bank_ss.lib" \
+  ASYNCHRONOUS_INPUTS="core_rst_n smp_rst_n apb_rst_n" \
   MAX_ROUTING_LAYER=M7 PLACE_DENSITY=0.60
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place

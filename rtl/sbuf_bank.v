@@ -214,25 +214,54 @@ sbuf_ram_256x128 u_ram7 (
 // READ PORTS
 // The port selects are registered at the grant edge, so the 8:1 multiplexers wait only for
 // the macro outputs. A macro that was not read drives unknown data, which the select masks.
+// Each pair's select and each side's merge is a module that synthesis keeps. Left flat, the
+// multiplexer was mapped with macros from both ends of the row in one gate, which took every
+// macro output across the band under the macros. Kept, only the two sides' words cross the
+// middle.
 reg [7:0]   port0_select;
 reg [7:0]   port1_select;
-reg [127:0] port0_word;
-reg [127:0] port1_word;
-integer     p;
 
 always @(posedge core_clk) begin
   port0_select <= port0_next;
   port1_select <= port1_next;
 end
 
-always @* begin
-  port0_word = 128'd0;
-  port1_word = 128'd0;
-  for (p = 0; p < 8; p = p + 1) begin
-    port0_word = port0_word | ({128{port0_select[p]}} & ram_read[128*p +: 128]);
-    port1_word = port1_word | ({128{port1_select[p]}} & ram_read[128*p +: 128]);
+wire [511:0] pair_port0;
+wire [511:0] pair_port1;
+wire [255:0] half_port0;
+wire [255:0] half_port1;
+
+genvar pair;
+generate
+  for (pair = 0; pair < 4; pair = pair + 1) begin : read_pair
+    sbuf_bank_pair_select u_select (
+      .port0_select (port0_select[2*pair +: 2]),
+      .port1_select (port1_select[2*pair +: 2]),
+      .even_word    (ram_read[256*pair +: 128]),
+      .odd_word     (ram_read[256*pair+128 +: 128]),
+      .port0_word   (pair_port0[128*pair +: 128]),
+      .port1_word   (pair_port1[128*pair +: 128])
+    );
   end
-end
+endgenerate
+
+// West side pairs 0 and 1, east side pairs 3 and 2
+genvar half;
+generate
+  for (half = 0; half < 2; half = half + 1) begin : read_half
+    sbuf_bank_half_merge u_merge (
+      .port0_outer (pair_port0[384*half +: 128]),
+      .port0_inner (pair_port0[128*(1+half) +: 128]),
+      .port1_outer (pair_port1[384*half +: 128]),
+      .port1_inner (pair_port1[128*(1+half) +: 128]),
+      .port0_word  (half_port0[128*half +: 128]),
+      .port1_word  (half_port1[128*half +: 128])
+    );
+  end
+endgenerate
+
+wire [127:0] port0_word = half_port0[127:0] | half_port0[255:128];
+wire [127:0] port1_word = half_port1[127:0] | half_port1[255:128];
 
 // RETURN QUEUES
 generate

@@ -14,3 +14,8 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 888.9
 export SYNTH_HIERARCHICAL = 0
+
+# The read multiplexer's pair selects and side merges keep their own
+# hierarchy, so that ABC cannot join outputs of macros at opposite ends of
+# the row in one gate.
+export SYNTH_KEEP_MODULES = sbuf_bank_pair_select sbuf_bank_half_merge

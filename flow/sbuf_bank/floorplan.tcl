@@ -3,14 +3,15 @@ source $::env(FLOW_DIR)/scripts/open.tcl
 # OUTLINE
 # The spine edge is the south edge. Eight macros stand in a row along the
 # north edge and the logic band fills the space between them and the spine.
-# The core of 254.88 x 101.79 um holds the macros (11,236 um2) and the placed
-# cells with their taps at 53%, the specification's partition utilization.
+# The band is the only way across the partition, so the core is 254.88 x
+# 105.84 um, 4 um taller than the macros and cells at 53% would need. That
+# widens the band to 22 um, and the placed cells fill 51% of the core.
 set site_width 0.054
 set row_height 0.27
 set core_left 0.54
 set core_bottom 1.08
 set core_width [expr {4720 * $site_width}]
-set core_height [expr {377 * $row_height}]
+set core_height [expr {392 * $row_height}]
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
 set die_width [expr {$core_right + 0.54}]
@@ -67,6 +68,15 @@ tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 1.08 -halo_width_y 1.08
+
+# CROSSING ZONES
+# The band under each back-to-back macro pair carries every net between two pin channels,
+# on M2 and M4 only. Cells stay sparse there during global placement, so that their own
+# wiring leaves those tracks to the crossing nets.
+for {set pair 0} {$pair < 3} {incr pair} {
+  set zone_left [expr {$core_left + $pair * (2 * $macro_width + $channel_width) + $macro_width + $channel_width}]
+  create_blockage -max_density 20 -region "$zone_left $core_bottom [expr {$zone_left + 2 * $macro_width}] $macro_y"
+}
 
 # SPINE EDGE PINS
 # The band under the macros is the only way across the partition, because

@@ -110,15 +110,66 @@ tee -file $reports/place_summary.rpt -append {report_design_area}
 tee -file $reports/place_summary.rpt -append {report_cell_usage}
 
 # CONSTRAINED ENDPOINTS
-tee -variable setup_log {check_setup -verbose}
-set report [open $reports/place_check_setup.rpt w]
-puts $report $setup_log
-close $report
-foreach line [split $setup_log "\n"] {
-  if {[string trim $line] ne ""} {
-    lappend findings "check_setup: $line"
+# Asynchronous inputs carry no input delay, because a set_max_delay from the port bounds
+# their wires instead. check_setup lists them, and the synchronizer first stages that only
+# they reach, as unconstrained. Exactly these are accepted, and only while the SDC bounds
+# every such port. Any other line of check_setup is a finding.
+set asynchronous_inputs [expr {[info exists ::env(ASYNCHRONOUS_INPUTS)] ? $::env(ASYNCHRONOUS_INPUTS) : {}}]
+write_sdc -no_timestamp $reports/place.sdc
+set sdc_file [open $reports/place.sdc]
+set sdc_text [string map [list "\\\n" " "] [read $sdc_file]]
+close $sdc_file
+set bounded {}
+foreach line [split $sdc_text "\n"] {
+  if {[regexp {^set_max_delay .*-from (.*)} $line -> from]} {
+    foreach {match port} [regexp -all -inline {get_ports \{?([^\}\]]+)\}?\]} $from] {
+      lappend bounded $port
+    }
   }
 }
+set accepted_inputs {}
+foreach port $asynchronous_inputs {
+  if {$port in $bounded} {
+    lappend accepted_inputs $port
+  } else {
+    lappend findings "constraints: asynchronous input $port has no set_max_delay from it"
+  }
+}
+
+tee -variable setup_log {check_setup -verbose}
+set accepted {}
+set warning ""
+foreach line [split $setup_log "\n"] {
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  if {[string match Warning:* $name]} {
+    set warning $name
+    continue
+  }
+  if {[string match "*missing set_input_delay*" $warning] && $name in $accepted_inputs} {
+    lappend accepted "$name: asynchronous input, bounded by set_max_delay"
+    continue
+  }
+  if {[string match "*unconstrained endpoint*" $warning] && [llength $accepted_inputs] > 0
+      && ![catch {get_fanin -to [get_pins $name] -startpoints_only -flat} sources]} {
+    set sources [lsort -unique [lmap pin $sources {get_full_name $pin}]]
+    set others [lmap source $sources {expr {$source in $accepted_inputs ? [continue] : $source}}]
+    if {[llength $sources] > 0 && [llength $others] == 0} {
+      lappend accepted "$name: reached only from [join $sources {, }], bounded by set_max_delay"
+      continue
+    }
+  }
+  lappend findings "check_setup: $warning $name"
+}
+set report [open $reports/place_check_setup.rpt w]
+puts $report $setup_log
+puts $report "Accepted:"
+foreach line $accepted {
+  puts $report "  $line"
+}
+close $report
 
 # MACROS AND SUPPLIES
 source $::env(FLOW_DIR)/scripts/check_layout.tcl

@@ -3,7 +3,7 @@ JOBS ?= 6
 
 include flow/flow.mk
 
-.PHONY: all ci bench mutants early early-bank early-top model signoff clean check-floorplan
+.PHONY: all ci bench mutants early early-bank early-top model clean check-floorplan check-floorplan-top
 
 all: bank-place
 
@@ -37,4 +37,8 @@ clean:
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: bank-place
 	env LEVEL=sbuf_bank DATABASE=$(BANK)/place.odb FLOW_SETTINGS=flow/flow.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-top: top-place
+	env LEVEL=sbuf DATABASE=$(TOP)/place.odb FLOW_SETTINGS=flow/flow.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl

@@ -679,6 +679,16 @@ estimate of 3,000 um2, and each micron of width adds 103 um2. A partition's
 pins are all on its spine edge. The north pair faces south, and the south
 pair is mirrored (MX) to face north.
 
+The first trial global route changed the height. Every net from one pin
+channel to another must cross under the macros, which block M1 to M4, and
+about 430 nets must cross under each back-to-back pair (256 port word bits,
+128 write data bits and the macro controls). A 19 um band has too few M2 and
+M4 tracks for them, so the core now has 392 rows and the band is 21.8 um.
+The partition is 255.96 x 107.46 um, 4.3% taller than planned, and its cells
+and macros fill 51.3% of the core. The band still overflows in the trial
+global route (see the placement run record), so the height or the placement
+of the logic by bit slice is still open.
+
 Spine
 -----
 

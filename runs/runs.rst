@@ -1,0 +1,24 @@
+Runs
+====
+
+Every flow run that decided something, in order. Timing is setup at the slow
+corner with ideal clocks and placement parasitics, before any timing repair;
+hold, detailed routing and DRC have not been reached yet. Areas are the
+placed design area (cells, taps and macros). The top's overflow treats the
+partitions as blocked. Records: placement (``placement.rst``), floorplan
+check (``floorplan_check.rst``), mutants (``mutants.rst``).
+
+=========  =========  ==================  ===========  =============  ====  ========  ===  ===========
+level      RTL        stage reached       WNS (ps)     TNS (ps)       hold  overflow  DRC  area (um2)
+=========  =========  ==================  ===========  =============  ====  ========  ===  ===========
+sbuf_bank  969c76b    global placement    -44.6        -3,285.2       --    --        --   13,129
+sbuf_bank  44ea414    trial global route  +54.8        0              --    36,890    --   13,719
+sbuf       44ea414    global placement    -303.8       -52,400        --    --        --   111,201
+sbuf_bank  d887851    trial global route  +54.3        0              --    7,096     --   13,826
+sbuf       d887851    trial global route  -212.0       -39,987.2      --    0         --   115,425
+=========  =========  ==================  ===========  =============  ====  ========  ===  ===========
+
+The first partition run used ``RETURN_DEPTH`` 4 and a return queue whose head
+went through a multiplexer to the pins; the depth was then set to 6 and the
+heads registered. The top's figures are for the func mode; the flow mode,
+which leaves ``scan_en`` free, reads worse on the unrepaired scan enable tree.

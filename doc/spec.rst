@@ -156,8 +156,11 @@ Each table write also loads the broadcast register (``bc_valid``,
 ``bc_index``, ``bc_tag``, ``bc_open``, ``bc_closed``, ``bc_error``,
 ``bc_start``, ``bc_length``, ``bc_commit``) with the full new entry, one
 event a cycle. ``bc_open`` marks the opening of a sector, which retires the
-previous occupant of the index. The register sits beside the readers in the
-middle of the spine.
+previous occupant of the index. The register is kept as four equal copies,
+one for each reader, loaded at the same edge, so that each copy can be placed
+beside its reader's issue and order logic in the middle of the spine. One
+shared copy cost about 390 ps of buffering and wire to reach the four readers
+in the first top placement.
 
 Read path
 ---------

@@ -227,15 +227,15 @@ module sbuf (
   wire [3:0]   wb_valid;
   wire [10:0]  wb_addr;
   wire [127:0] wb_data;
-  wire         bc_valid;
-  wire [4:0]   bc_index;
-  wire [7:0]   bc_tag;
-  wire         bc_open;
-  wire         bc_closed;
-  wire         bc_error;
-  wire [12:0]  bc_start;
-  wire [12:0]  bc_length;
-  wire [8:0]   bc_commit;
+  wire [3:0]   bc_valid;
+  wire [19:0]  bc_index;
+  wire [31:0]  bc_tag;
+  wire [3:0]   bc_open;
+  wire [3:0]   bc_closed;
+  wire [3:0]   bc_error;
+  wire [51:0]  bc_start;
+  wire [51:0]  bc_length;
+  wire [35:0]  bc_commit;
   wire [3:0]   lk_req;
   wire [19:0]  lk_index;
   wire [3:0]   lk_grant;
@@ -379,15 +379,15 @@ module sbuf (
     .lk_grant      (lk_grant[0]),
     .lk_data_valid (lk_data_valid[0]),
     .lk_data       (lk_data),
-    .bc_valid      (bc_valid),
-    .bc_index      (bc_index),
-    .bc_tag        (bc_tag),
-    .bc_open       (bc_open),
-    .bc_closed     (bc_closed),
-    .bc_error      (bc_error),
-    .bc_start      (bc_start),
-    .bc_length     (bc_length),
-    .bc_commit     (bc_commit),
+    .bc_valid      (bc_valid[0]),
+    .bc_index      (bc_index[4:0]),
+    .bc_tag        (bc_tag[7:0]),
+    .bc_open       (bc_open[0]),
+    .bc_closed     (bc_closed[0]),
+    .bc_error      (bc_error[0]),
+    .bc_start      (bc_start[12:0]),
+    .bc_length     (bc_length[12:0]),
+    .bc_commit     (bc_commit[8:0]),
     .rq_valid      (reader_rq_valid[3:0]),
     .rq_addr       (reader_rq_addr[43:0]),
     .rq_first      (reader_rq_first[0]),
@@ -419,15 +419,15 @@ module sbuf (
     .lk_grant      (lk_grant[1]),
     .lk_data_valid (lk_data_valid[1]),
     .lk_data       (lk_data),
-    .bc_valid      (bc_valid),
-    .bc_index      (bc_index),
-    .bc_tag        (bc_tag),
-    .bc_open       (bc_open),
-    .bc_closed     (bc_closed),
-    .bc_error      (bc_error),
-    .bc_start      (bc_start),
-    .bc_length     (bc_length),
-    .bc_commit     (bc_commit),
+    .bc_valid      (bc_valid[1]),
+    .bc_index      (bc_index[9:5]),
+    .bc_tag        (bc_tag[15:8]),
+    .bc_open       (bc_open[1]),
+    .bc_closed     (bc_closed[1]),
+    .bc_error      (bc_error[1]),
+    .bc_start      (bc_start[25:13]),
+    .bc_length     (bc_length[25:13]),
+    .bc_commit     (bc_commit[17:9]),
     .rq_valid      (reader_rq_valid[7:4]),
     .rq_addr       (reader_rq_addr[87:44]),
     .rq_first      (reader_rq_first[1]),
@@ -459,15 +459,15 @@ module sbuf (
     .lk_grant      (lk_grant[2]),
     .lk_data_valid (lk_data_valid[2]),
     .lk_data       (lk_data),
-    .bc_valid      (bc_valid),
-    .bc_index      (bc_index),
-    .bc_tag        (bc_tag),
-    .bc_open       (bc_open),
-    .bc_closed     (bc_closed),
-    .bc_error      (bc_error),
-    .bc_start      (bc_start),
-    .bc_length     (bc_length),
-    .bc_commit     (bc_commit),
+    .bc_valid      (bc_valid[2]),
+    .bc_index      (bc_index[14:10]),
+    .bc_tag        (bc_tag[23:16]),
+    .bc_open       (bc_open[2]),
+    .bc_closed     (bc_closed[2]),
+    .bc_error      (bc_error[2]),
+    .bc_start      (bc_start[38:26]),
+    .bc_length     (bc_length[38:26]),
+    .bc_commit     (bc_commit[26:18]),
     .rq_valid      (reader_rq_valid[11:8]),
     .rq_addr       (reader_rq_addr[131:88]),
     .rq_first      (reader_rq_first[2]),
@@ -499,15 +499,15 @@ module sbuf (
     .lk_grant      (lk_grant[3]),
     .lk_data_valid (lk_data_valid[3]),
     .lk_data       (lk_data),
-    .bc_valid      (bc_valid),
-    .bc_index      (bc_index),
-    .bc_tag        (bc_tag),
-    .bc_open       (bc_open),
-    .bc_closed     (bc_closed),
-    .bc_error      (bc_error),
-    .bc_start      (bc_start),
-    .bc_length     (bc_length),
-    .bc_commit     (bc_commit),
+    .bc_valid      (bc_valid[3]),
+    .bc_index      (bc_index[19:15]),
+    .bc_tag        (bc_tag[31:24]),
+    .bc_open       (bc_open[3]),
+    .bc_closed     (bc_closed[3]),
+    .bc_error      (bc_error[3]),
+    .bc_start      (bc_start[51:39]),
+    .bc_length     (bc_length[51:39]),
+    .bc_commit     (bc_commit[35:27]),
     .rq_valid      (reader_rq_valid[15:12]),
     .rq_addr       (reader_rq_addr[175:132]),
     .rq_first      (reader_rq_first[3]),

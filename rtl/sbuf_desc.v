@@ -17,16 +17,16 @@ module sbuf_desc (
   output [10:0]  wb_addr,
   output [127:0] wb_data,
 
-  // BROADCAST
-  output         bc_valid,
-  output [4:0]   bc_index,
-  output [7:0]   bc_tag,
-  output         bc_open,
-  output         bc_closed,
-  output         bc_error,
-  output [12:0]  bc_start,
-  output [12:0]  bc_length,
-  output [8:0]   bc_commit,
+  // BROADCAST, ONE COPY PER READER
+  output [3:0]   bc_valid,
+  output [19:0]  bc_index,
+  output [31:0]  bc_tag,
+  output [3:0]   bc_open,
+  output [3:0]   bc_closed,
+  output [3:0]   bc_error,
+  output [51:0]  bc_start,
+  output [51:0]  bc_length,
+  output [35:0]  bc_commit,
 
   // TABLE READ PORT
   input  [3:0]   lk_req,
@@ -179,42 +179,57 @@ module sbuf_desc (
   end
 
   // BROADCAST REGISTER
-  reg        cast_valid;
-  reg        cast_open;
-  reg [4:0]  cast_index;
-  reg [44:0] cast_entry;
   reg        closed_pulse;
   reg        error_pulse;
 
   always @(posedge core_clk) begin
     if (reset) begin
-      cast_valid <= 1'b0;
-      cast_open <= 1'b0;
-      cast_index <= 5'd0;
-      cast_entry <= 45'd0;
       closed_pulse <= 1'b0;
       error_pulse <= 1'b0;
     end else begin
-      cast_valid <= stage2_valid;
       closed_pulse <= stage2_valid & stage2_entry[44];
       error_pulse <= stage2_valid & stage2_entry[44] & stage2_entry[43];
-      if (stage2_valid) begin
-        cast_open <= stage2_open;
-        cast_index <= stage2_index;
-        cast_entry <= stage2_entry[44:0];
-      end
     end
   end
 
-  assign bc_valid = cast_valid;
-  assign bc_index = cast_index;
-  assign bc_open = cast_open;
-  assign bc_closed = cast_entry[44];
-  assign bc_error = cast_entry[43];
-  assign bc_tag = cast_entry[42:35];
-  assign bc_start = cast_entry[34:22];
-  assign bc_length = cast_entry[21:9];
-  assign bc_commit = cast_entry[8:0];
+  // Each reader gets its own copy of the broadcast register, so that the
+  // copy can be placed beside the reader's issue and order logic. The copies
+  // are kept apart in synthesis, which would otherwise merge equal flops.
+  genvar reader;
+  generate
+    for (reader = 0; reader < 4; reader = reader + 1) begin : cast
+      reg        valid;
+      reg        open;
+      reg [4:0]  index;
+      reg [44:0] entry;
+
+      (* keep *) always @(posedge core_clk) begin
+        if (reset) begin
+          valid <= 1'b0;
+          open <= 1'b0;
+          index <= 5'd0;
+          entry <= 45'd0;
+        end else begin
+          valid <= stage2_valid;
+          if (stage2_valid) begin
+            open <= stage2_open;
+            index <= stage2_index;
+            entry <= stage2_entry[44:0];
+          end
+        end
+      end
+
+      assign bc_valid[reader] = valid;
+      assign bc_index[5*reader +: 5] = index;
+      assign bc_open[reader] = open;
+      assign bc_closed[reader] = entry[44];
+      assign bc_error[reader] = entry[43];
+      assign bc_tag[8*reader +: 8] = entry[42:35];
+      assign bc_start[13*reader +: 13] = entry[34:22];
+      assign bc_length[13*reader +: 13] = entry[21:9];
+      assign bc_commit[9*reader +: 9] = entry[8:0];
+    end
+  endgenerate
 
   assign event_closed = closed_pulse;
   assign event_error = error_pulse;

@@ -153,3 +153,41 @@ Not run or not checked
   global route had not been run.
 - The partition's scan chains are still unstitched. Once they are, its view
   gets scan arcs and the flow mode stops taking ``scan_out`` as constant.
+
+Broadcast copies
+----------------
+
+In the run above every one of the ten worst paths started at the descriptor
+manager's broadcast register, and about 390 ps of each went in buffers and
+wire on the way to the four readers::
+
+    0.0    u_desc/cast_entry[21]$_SDFFE_PP0P_/CLK
+    393.2  place25614/Y (BUFx3_ASAP7_75t_L), after five buffers
+    1037.4 u_reader2.u_order.current_empty$_DFFE_PP_/D    -212.0 slack
+
+We gave each reader its own copy of the register, loaded at the same edge, so
+the function is unchanged (bench 17 of 17 items passed). On RTL e414593 the
+top placed again, and in func mode at the slow corner the broadcast paths
+left the worst ten. The worst path is now inside a reader's issue logic,
+from the lookup stage to the request registers, about 18 gate levels before
+any timing repair::
+
+    -240.9  u_reader2.u_issue.lookup_offset[5] -> u_reader2.u_issue.rq_valid[2]
+    -240.2  u_reader2.u_issue.lookup_offset[5] -> u_reader2.u_issue.rq_valid[1]
+    -196.5  ...                                 -> u_reader2.u_issue.rq_first
+    -193.4  ...                                 -> u_reader2.u_issue.issue_next[4]
+
+========================  ================  ================
+top, func mode            d887851           e414593
+========================  ================  ================
+WNS (ps)                  -212.0            -240.9
+TNS (ps)                  -39,987.2         -35,455.9
+synthesized cells         30,140            30,614
+placed cells              44,131            44,491
+========================  ================  ================
+
+The worst slack moved to a path that was already at -205.6 ps in the earlier
+run, so the trial goal of -44 ps still needs the issue logic shortened (or
+timing repair in the flow, which these stages do not run yet). The func
+figures come from a session that reads the placed database with the func
+SDC; that report is not yet a stage of the flow.

@@ -16,6 +16,7 @@ sbuf_bank  44ea414    trial global route  +54.8        0              --    36,8
 sbuf       44ea414    global placement    -303.8       -52,400        --    --        --   111,201
 sbuf_bank  d887851    trial global route  +54.3        0              --    7,096     --   13,826
 sbuf       d887851    trial global route  -212.0       -39,987.2      --    0         --   115,425
+sbuf       e414593    global placement    -240.9       -35,455.9      --    --        --   115,478
 =========  =========  ==================  ===========  =============  ====  ========  ===  ===========
 
 The first partition run used ``RETURN_DEPTH`` 4 and a return queue whose head

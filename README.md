@@ -19,16 +19,16 @@ views and is an estimate.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| reader rate, workload (four readers, whole sectors, writer at 600 MHz) | 8.0 samples per cycle | 8.0 | signoff bench (d887851) |
-| command to first beat | at most 10 cycles | 10 at most | signoff bench (d887851) |
-| bench runs on the RTL | all pass | 12 of 12 | signoff bench (d887851) |
-| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 14 of 20 | signoff mutants (70283a5) |
+| reader rate, workload (four readers, whole sectors, writer at 600 MHz) | 8.0 samples per cycle | 8.0 | signoff bench (e414593) |
+| command to first beat | at most 10 cycles | 10 at most | signoff bench (e414593) |
+| bench runs on the RTL | all pass | 12 of 12 | signoff bench (e414593) |
+| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 14 of 20 | signoff mutants (a1eddc3) |
 | partition size, synthesized | about 21,000 cells | 13,747 at `RETURN_DEPTH` 6 | flow bank-synth (d887851) |
-| top's own cells, synthesized | about 16,000 | 30,140 | flow top-synth (d887851) |
+| top's own cells, synthesized | about 16,000 | 30,614 | flow top-synth (e414593) |
 | partition outline and utilization | 257 x 103 um, 53% | 255.96 x 107.46 um, 51.3% | flow bank-place (d887851) |
 | partition setup slack after placement, SS | no worse than -44 ps | +54.3 ps | flow bank-place (d887851) |
 | partition trial global route overflow | none | 7,096 | flow bank-route-estimate (d887851) |
-| top setup slack after placement, SS, func | no worse than -44 ps | -212.0 ps | flow top-place (d887851) |
+| top setup slack after placement, SS, func | no worse than -44 ps | -240.9 ps (TNS -35.5 ns) | flow top-place (e414593) |
 | top outline | about 565 x 283 um, 2:1 | 566.08 x 293.22 um | flow top-floorplan (d887851) |
 | protocol models | no error, bound held | no error, bound reached exactly | make model (4c72f62) |
 
@@ -41,9 +41,10 @@ Closed:
   through synthesis, floorplan, power grid, scan flop replacement and global placement.
 
 Open:
-- Top-level timing after placement misses the trial goal by 168 ps: every one of the ten worst
-  paths runs from the descriptor manager's broadcast register into the readers' order and issue
-  logic (runs/placement.rst).
+- Top-level timing after placement misses the trial goal by 197 ps. The worst paths are now
+  inside the readers' issue logic (the lookup stage to the request registers, about 18 gate
+  levels before any timing repair); the broadcast paths left the worst ten once each reader got
+  its own copy of the broadcast register (runs/placement.rst).
 - The partition's trial global route overflows by 7,096 in the band under its macros, and the
   partition is 4.3% taller than planned. Placement of the logic by bit slice, or a taller
   partition, is still to be decided.

@@ -22,7 +22,7 @@ views and is an estimate.
 | reader rate, workload (four readers, whole sectors, writer at 600 MHz) | 8.0 samples per cycle | 8.0 | signoff bench (e414593) |
 | command to first beat | at most 10 cycles | 10 at most | signoff bench (e414593) |
 | bench runs on the RTL | all pass | 12 of 12 | signoff bench (e414593) |
-| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 14 of 20 | signoff mutants (a1eddc3) |
+| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 14 of 20 | signoff mutants (26f4a89) |
 | partition size, synthesized | about 21,000 cells | 13,747 at `RETURN_DEPTH` 6 | flow bank-synth (d887851) |
 | top's own cells, synthesized | about 16,000 | 30,614 | flow top-synth (e414593) |
 | partition outline and utilization | 257 x 103 um, 53% | 255.96 x 107.46 um, 51.3% | flow bank-place (d887851) |

@@ -5,13 +5,15 @@ FLOW_BUILD = build/flow
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 
 # STAGE RUNNER
-# A stage reruns only when the content of one of its inputs has changed. The
-# hashes of the inputs are kept next to the output, and written only after
-# the stage has succeeded.
+# A stage reruns only when the content of one of its inputs, or its command
+# with every setting expanded, has changed. The hashes are kept next to the
+# output, and written only after the stage has succeeded. This file itself is
+# no input, so a setting reruns only the stages whose commands name it.
 #   $(1) output, $(2) input files, $(3) command
 define run_stage
 	@cd $(FLOW_ROOT) && mkdir -p $(dir $(1)) && \
 	sha256sum $(2) > $(1).inputs && \
+	printf '%s\n' '$(subst ','\'',$(strip $(3)))' | sha256sum | sed 's/ -$$/ command/' >> $(1).inputs && \
 	if [ -f $(1) ] && cmp -s $(1).inputs $(1).sha256; then \
 	  echo "$(1): inputs unchanged"; \
 	  rm -f $(1).inputs; \
@@ -72,35 +74,35 @@ sbuf_bank_settings = SDC_FILE=$(BANK_SDC) \
 .PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-abstract
 
 bank-synth:
-	$(call run_stage,$(BANK)/synth.v,$(BANK_RTL) flow/sbuf_bank/config.mk flow/flow.mk,\
+	$(call run_stage,$(BANK)/synth.v,$(BANK_RTL) flow/sbuf_bank/config.mk,\
 	  $(call orfs_synth,sbuf_bank,$(BANK_RTL),$(BANK_SDC)))
 
 bank-floorplan: bank-synth
 	$(call run_stage,$(BANK)/floorplan.odb,$(BANK)/synth.v flow/sbuf_bank/floorplan.tcl \
-	  flow/scripts/open.tcl flow/flow.mk,\
+	  flow/scripts/open.tcl,\
 	  $(call openroad_stage,sbuf_bank,netlist,flow/sbuf_bank/floorplan.tcl,floorplan))
 
 bank-pdn: bank-floorplan
 	$(call run_stage,$(BANK)/pdn.odb,$(BANK)/floorplan.odb flow/sbuf_bank/pdn.tcl \
-	  flow/scripts/open.tcl flow/flow.mk,\
+	  flow/scripts/open.tcl,\
 	  $(call openroad_stage,sbuf_bank,floorplan,flow/sbuf_bank/pdn.tcl,pdn))
 
 bank-scan: bank-pdn
 	$(call run_stage,$(BANK)/scan.odb,$(BANK)/pdn.odb flow/scripts/scan_replace.tcl \
-	  flow/scripts/open.tcl flow/flow.mk,\
+	  flow/scripts/open.tcl,\
 	  $(call openroad_stage,sbuf_bank,pdn,flow/scripts/scan_replace.tcl,scan))
 
 bank-place: bank-scan
 	$(call run_stage,$(BANK)/place.odb,$(BANK)/scan.odb $(BANK_SDC) flow/scripts/place.tcl \
-	  flow/scripts/check_layout.tcl flow/scripts/open.tcl flow/flow.mk,\
+	  flow/scripts/check_layout.tcl flow/scripts/open.tcl,\
 	  $(call openroad_stage,sbuf_bank,scan,flow/scripts/place.tcl,place))
 
 bank-abstract: bank-stitch
 	$(call run_stage,$(BANK)/sbuf_bank_ss.lib,$(BANK)/stitch.odb $(BANK_SDC) flow/scripts/abstract.tcl \
-	  flow/scripts/open.tcl flow/flow.mk,\
+	  flow/scripts/open.tcl,\
 	  $(call openroad_stage,sbuf_bank,stitch,flow/scripts/abstract.tcl,abstract_ss))
 	$(call run_stage,$(BANK)/sbuf_bank_ff.lib,$(BANK)/stitch.odb $(BANK_SDC) flow/scripts/abstract.tcl \
-	  flow/scripts/open.tcl flow/flow.mk,\
+	  flow/scripts/open.tcl,\
 	  LIB_CORNER=FF $(call openroad_stage,sbuf_bank,stitch,flow/scripts/abstract.tcl,abstract_ff))
 
 # BANK AFTER PLACEMENT
@@ -130,34 +132,34 @@ endef
 
 bank-stitch: bank-place
 	$(call run_stage,$(BANK)/stitch.odb,$(BANK)/place.odb $(BANK_SDC) flow/scripts/scan_stitch.tcl \
-	  flow/scripts/open.tcl flow/flow.mk,\
+	  flow/scripts/open.tcl,\
 	  SCAN_CHAINS=core_clk:0-3 $(call openroad_stage,sbuf_bank,place,flow/scripts/scan_stitch.tcl,stitch))
 
 bank-cts: bank-stitch
 	$(call run_stage,$(BANK)/cts.odb,$(BANK)/stitch.odb $(BANK_SDC) flow/scripts/cts.tcl \
-	  flow/scripts/clock.tcl flow/scripts/open.tcl flow/flow.mk,\
+	  flow/scripts/clock.tcl flow/scripts/scan_reorder.tcl flow/scripts/open.tcl,\
 	  $(BANK_REPAIR) $(call openroad_stage,sbuf_bank,stitch,flow/scripts/cts.tcl,cts))
 
 bank-grt: bank-cts
 	$(call run_stage,$(BANK)/grt.odb,$(BANK)/cts.odb $(BANK_SDC) flow/scripts/grt.tcl \
-	  flow/scripts/clock.tcl flow/scripts/open.tcl flow/flow.mk,\
+	  flow/scripts/clock.tcl flow/scripts/open.tcl,\
 	  $(BANK_REPAIR) $(call openroad_stage,sbuf_bank,cts,flow/scripts/grt.tcl,grt))
 
 bank-route: bank-grt
 	$(call run_stage,$(BANK)/route.odb,$(BANK)/grt.odb flow/scripts/route.tcl \
-	  flow/scripts/open.tcl flow/flow.mk,\
+	  flow/scripts/open.tcl,\
 	  $(call openroad_stage,sbuf_bank,grt,flow/scripts/route.tcl,route))
 
 bank-finish: bank-route
 	$(call run_stage,$(BANK)/final.gds,$(BANK)/route.odb flow/scripts/finish.tcl \
-	  flow/scripts/open.tcl flow/flow.mk,\
+	  flow/scripts/open.tcl,\
 	  $(call openroad_stage,sbuf_bank,route,flow/scripts/finish.tcl,finish) && \
 	  $(call stream_gds,sbuf_bank,$(ASAP7)/lef/fakeram_256x128.lef))
 
 #   $(1) view, $(2) Liberty corner
 define bank_view
 	$(call run_stage,$(BANK)/sbuf_bank_$(1).lib,$(BANK)/final.gds $(BANK_SDC) flow/scripts/views.tcl \
-	  flow/scripts/open.tcl flow/flow.mk,\
+	  flow/scripts/open.tcl,\
 	  VIEW_NAME=$(1) LIB_CORNER=$(2) $(call openroad_stage,sbuf_bank,final,flow/scripts/views.tcl,views_$(1)))
 endef
 
@@ -187,27 +189,27 @@ sbuf_settings = SDC_FILE=$(TOP_SDC) \
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts
 
 top-synth: bank-abstract
-	$(call run_stage,$(TOP)/synth.v,$(TOP_RTL) $(BANK)/sbuf_bank_ss.lib flow/sbuf/config.mk flow/flow.mk,\
+	$(call run_stage,$(TOP)/synth.v,$(TOP_RTL) $(BANK)/sbuf_bank_ss.lib flow/sbuf/config.mk,\
 	  $(call orfs_synth,sbuf,$(TOP_RTL),$(TOP_SDC)))
 
 top-floorplan: top-synth
 	$(call run_stage,$(TOP)/floorplan.odb,$(TOP)/synth.v $(BANK)/sbuf_bank_place.lef flow/sbuf/floorplan.tcl \
-	  flow/scripts/open.tcl flow/flow.mk,\
+	  flow/scripts/open.tcl,\
 	  $(call openroad_stage,sbuf,netlist,flow/sbuf/floorplan.tcl,floorplan))
 
 top-pdn: top-floorplan
 	$(call run_stage,$(TOP)/pdn.odb,$(TOP)/floorplan.odb flow/sbuf/pdn.tcl \
-	  flow/scripts/open.tcl flow/flow.mk,\
+	  flow/scripts/open.tcl,\
 	  $(call openroad_stage,sbuf,floorplan,flow/sbuf/pdn.tcl,pdn))
 
 top-scan: top-pdn
 	$(call run_stage,$(TOP)/scan.odb,$(TOP)/pdn.odb flow/scripts/scan_replace.tcl \
-	  flow/scripts/open.tcl flow/flow.mk,\
+	  flow/scripts/open.tcl,\
 	  $(call openroad_stage,sbuf,pdn,flow/scripts/scan_replace.tcl,scan))
 
 top-place: top-scan
 	$(call run_stage,$(TOP)/place.odb,$(TOP)/scan.odb $(TOP_SDC) $(BANK)/sbuf_bank_ss.lib flow/scripts/place.tcl \
-	  flow/scripts/check_layout.tcl flow/scripts/open.tcl flow/flow.mk,\
+	  flow/scripts/check_layout.tcl flow/scripts/open.tcl,\
 	  $(call openroad_stage,sbuf,scan,flow/scripts/place.tcl,place))
 
 # Chains 16 to 21 are the top's own. The split among clocks follows the flop
@@ -216,7 +218,7 @@ top-place: top-scan
 
 top-stitch: top-place
 	$(call run_stage,$(TOP)/stitch.odb,$(TOP)/place.odb $(TOP_SDC) $(BANK)/sbuf_bank_ss.lib \
-	  flow/scripts/scan_stitch.tcl flow/scripts/open.tcl flow/flow.mk,\
+	  flow/scripts/scan_stitch.tcl flow/scripts/open.tcl,\
 	  SCAN_CHAINS="core_clk:16-19 smp_clk:20 apb_clk:21" \
 	  $(call openroad_stage,sbuf,place,flow/scripts/scan_stitch.tcl,stitch))
 
@@ -225,7 +227,7 @@ top-cts: private TOP_MACRO_LIBS = $(ASAP7)/lib/NLDM/fakeregfile_32x46.lib $(BANK
 
 top-cts: top-stitch bank-views
 	$(call run_stage,$(TOP)/cts.odb,$(TOP)/stitch.odb $(TOP_SDC) $(TOP_FINAL_LIBS) flow/sbuf/cts.tcl \
-	  flow/scripts/open.tcl flow/flow.mk,\
+	  flow/scripts/scan_reorder.tcl flow/scripts/open.tcl,\
 	  $(call openroad_stage,sbuf,stitch,flow/sbuf/cts.tcl,cts))
 
 # TOP AFTER THE CLOCK TREE
@@ -241,17 +243,17 @@ top-grt top-route top-finish: private TOP_MACRO_LIBS = $(ASAP7)/lib/NLDM/fakereg
 
 top-grt: top-cts
 	$(call run_stage,$(TOP)/grt.odb,$(TOP)/cts.odb $(TOP_SDC) $(TOP_FINAL_LIBS) flow/scripts/grt.tcl \
-	  flow/scripts/clock.tcl flow/scripts/open.tcl flow/flow.mk,\
+	  flow/scripts/clock.tcl flow/scripts/open.tcl,\
 	  $(TOP_REPAIR) $(call openroad_stage,sbuf,cts,flow/scripts/grt.tcl,grt))
 
 top-route: top-grt
 	$(call run_stage,$(TOP)/route.odb,$(TOP)/grt.odb flow/scripts/route.tcl \
-	  flow/scripts/open.tcl flow/flow.mk,\
+	  flow/scripts/open.tcl,\
 	  $(call openroad_stage,sbuf,grt,flow/scripts/route.tcl,route))
 
 top-finish: top-route
 	$(call run_stage,$(TOP)/final.gds,$(TOP)/route.odb $(BANK)/final.gds flow/scripts/finish.tcl \
-	  flow/scripts/open.tcl flow/flow.mk,\
+	  flow/scripts/open.tcl,\
 	  $(call openroad_stage,sbuf,route,flow/scripts/finish.tcl,finish) && \
 	  $(call stream_gds,sbuf,$(ASAP7)/lef/fakeregfile_32x46.lef $(BANK)/sbuf_bank.lef,$(BANK)/final.gds))
 
@@ -261,7 +263,7 @@ top-finish: top-route
 #   $(1) design, $(2) SDC of the mode
 define func_report
 	$(call run_stage,$(FLOW_BUILD)/$(1)/reports/place_func_summary.rpt,$(FLOW_BUILD)/$(1)/place.odb \
-	  $(2) $(wildcard $(dir $(2))$(1).sdc) flow/scripts/report_timing.tcl flow/scripts/open.tcl flow/flow.mk,\
+	  $(2) $(wildcard $(dir $(2))$(1).sdc) flow/scripts/report_timing.tcl flow/scripts/open.tcl,\
 	  MODE_SDC=$(2) $(call openroad_stage,$(1),place,flow/scripts/report_timing.tcl,place_func))
 endef
 

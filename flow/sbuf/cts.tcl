@@ -252,6 +252,14 @@ foreach gate $gates {
 }
 close $report
 
+# SCAN ORDER
+source $::env(FLOW_DIR)/scripts/scan_reorder.tcl
+scan_reorder $reports/scan_reorder.rpt
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
 # TREE REPORTS
 set report [open $reports/cts_registers.rpt w]
 foreach clock {core_clk smp_clk apb_clk} {

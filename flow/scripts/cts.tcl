@@ -97,6 +97,10 @@ foreach entry $macro_clocks {
 }
 global_connect
 
+# SCAN ORDER
+source $::env(FLOW_DIR)/scripts/scan_reorder.tcl
+scan_reorder $reports/scan_reorder.rpt
+
 # LEGALIZATION
 set_placement_padding -global -left 1 -right 1
 detailed_placement

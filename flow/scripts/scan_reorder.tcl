@@ -98,6 +98,7 @@ proc scan_reorder {report_file} {
   set lines {}
   set findings {}
   set scan_inputs_moved 0
+  set hop_buffers [dict create]
   foreach bterm [lsort -dictionary [lmap b [$block getBTerms] {
       expr {[string match {scan_out\[*\]} [$b getName]] ? [$b getName] : [continue]}}]] {
     regexp {\[(\d+)\]} $bterm -> index
@@ -183,6 +184,19 @@ proc scan_reorder {report_file} {
       continue
     }
 
+    # Buffers on the old hops may be left without a load
+    foreach inst $walked {
+      set net [[$inst findITerm SI] getNet]
+      while {$net ne "NULL"} {
+        set driver [scan_reorder_driver $net]
+        if {$driver eq "" || ![scan_reorder_is_buffer [$driver getInst]]} {
+          break
+        }
+        dict set hop_buffers [$driver getInst] 1
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+
     set wire_before [scan_reorder_wire $walked]
     set cross_before [scan_reorder_cross $walked]
     for {set i 1} {$i < [llength $order]} {incr i} {
@@ -200,15 +214,13 @@ proc scan_reorder {report_file} {
       $cross_before [scan_reorder_cross $order]]
   }
 
-  # Buffers left without a load go, and so do their inputs' buffers in turn.
+  # Hop buffers left without a load go, and so do the buffers before them in
+  # turn. The tree's dummy loads are no hop buffers and stay.
   set removed 0
   set again 1
   while {$again} {
     set again 0
-    foreach inst [$block getInsts] {
-      if {![scan_reorder_is_buffer $inst] || [[$inst getMaster] getType] ne "CORE"} {
-        continue
-      }
+    foreach inst [dict keys $hop_buffers] {
       set out [scan_reorder_driver_pin $inst]
       if {$out eq ""} {
         continue
@@ -219,6 +231,7 @@ proc scan_reorder {report_file} {
           odb::dbNet_destroy $net
         }
         odb::dbInst_destroy $inst
+        dict unset hop_buffers $inst
         incr removed
         set again 1
       }

@@ -72,19 +72,21 @@ checks:
 	echo "checks passed"
 
 # SCAN SHIFT
-# The top's chains 0 to 15 run through the partition's stitched netlist. Both
-# levels can run side by side with -j 2.
+# On the final netlists, since the tree stage groups each chain by clock leaf.
+# The chain lengths come from the stitch reports and do not change. The top's
+# chains 0 to 15 run through the partition's netlist. Both levels can run side
+# by side with -j 2.
 scan-shift: scan-shift-bank scan-shift-top
 
-scan-shift-bank: bank-stitch
-	env FLOW_HOME=$(FLOW_HOME) LEVEL=sbuf_bank NETLIST=$(BANK)/stitch.v \
+scan-shift-bank: bank-finish
+	env FLOW_HOME=$(FLOW_HOME) LEVEL=sbuf_bank NETLIST=$(BANK)/final.v \
 	  CHAIN_REPORT=$(BANK)/reports/scan_chains.rpt WORK=build/scan_shift/sbuf_bank \
 	  tclsh scripts/scan_shift/scan_shift.tcl
 
-scan-shift-top: bank-stitch top-stitch
-	env FLOW_HOME=$(FLOW_HOME) LEVEL=sbuf NETLIST=$(TOP)/stitch.v \
+scan-shift-top: bank-finish top-finish
+	env FLOW_HOME=$(FLOW_HOME) LEVEL=sbuf NETLIST=$(TOP)/final.v \
 	  CHAIN_REPORT=$(TOP)/reports/scan_chains.rpt \
-	  PARTITION_NETLIST=$(BANK)/stitch.v PARTITION_REPORT=$(BANK)/reports/scan_chains.rpt \
+	  PARTITION_NETLIST=$(BANK)/final.v PARTITION_REPORT=$(BANK)/reports/scan_chains.rpt \
 	  WORK=build/scan_shift/sbuf tclsh scripts/scan_shift/scan_shift.tcl
 
 # SIGN-OFF

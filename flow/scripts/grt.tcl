@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/scripts/open.tcl
 source $::env(FLOW_DIR)/scripts/clock.tcl
 set reports $::env(WORK_DIR)/reports
 file mkdir $reports
+set block [ord::get_db_block]
 set findings {}
 
 # CONSTRAINTS AND WIRES
@@ -12,6 +13,17 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# CLOCK NET RULES
+# The tree builder gives its trunk nets double spacing. Under congestion the
+# router drops that rule from one net at a time and starts its extra rounds
+# again each time (GRT-0273), which kept the partition's runs going for an
+# hour, so the rule is taken off before routing.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 
 # GLOBAL ROUTE
 # Without -allow_congestion the router stops on any overflow left.

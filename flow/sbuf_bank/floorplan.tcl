@@ -4,14 +4,16 @@ source $::env(FLOW_DIR)/scripts/open.tcl
 # The spine edge is the south edge. Eight macros stand in a row along the
 # north edge and the logic band fills the space between them and the spine.
 # The band is the only way across the partition, so the core is 254.88 x
-# 105.84 um, 4 um taller than the macros and cells at 53% would need. That
-# widens the band to 22 um, and the placed cells fill 51% of the core.
+# 110.16 um, 8 um taller than the macros and cells at 53% would need. That
+# widens the band to 26 um. At 105.84 um the global route after the tree
+# left about 75 nets on the straight path over the macros, where M2 and M4
+# have no track.
 set site_width 0.054
 set row_height 0.27
 set core_left 0.54
 set core_bottom 1.08
 set core_width [expr {4720 * $site_width}]
-set core_height [expr {392 * $row_height}]
+set core_height [expr {408 * $row_height}]
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
 set die_width [expr {$core_right + 0.54}]

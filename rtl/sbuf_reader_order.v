@@ -403,10 +403,8 @@ module sbuf_reader_order #(
   // ALIGNER SELECTS
   // The aligner's selects fan out to several hundred gates, so they have their own flops,
   // decoded one-hot, instead of sharing the bank and lane flops of the beat decision. Each
-  // select is kept as eight copies, one for each two bytes of the aligner's window. The copies
-  // follow the bank and lane flops at every edge, so that each takes one shared net and has
-  // no enable or select of its own. With a single input net, the placer can move a copy out
-  // to the gates it drives beside the partition's return pins.
+  // select is kept as eight copies, one for each two bytes of the aligner's window, so that
+  // every copy can stand among its own gates.
   function [7:0] picks;
     input [1:0] bank;
     input       high;
@@ -415,8 +413,11 @@ module sbuf_reader_order #(
     end
   endfunction
 
-  (* keep *) wire [7:0] picks_next = picks(data_fire ? bank_fire : bank_kept,
-                                           data_fire ? lane_fire[3] : lane_kept[3]);
+  wire [7:0] picks_fire = handover ? picks(queued_bank, queued_position[3]) : picks(current_bank + {1'b0, span[4]}, span[3]);
+  wire [7:0] picks_load = resolve_current ? picks(stage_bank, command_offset[3]) :
+                          transfer_kept ? picks(queued_bank, queued_position[3]) :
+                          picks(next_bank, current_lane[3]);
+  wire       picks_hold = ~data_fire & ~resolve_current & ~transfer_kept & ~discard;
   wire [7:0] shift_fire = 8'd1 << (handover ? queued_position[2:0] : span[2:0]);
   wire [7:0] shift_kept = resolve_current ? 8'd1 << command_offset[2:0] :
                           transfer_kept ? 8'd1 << queued_position[2:0] : align_shift;
@@ -427,8 +428,10 @@ module sbuf_reader_order #(
       reg [3:0] low;
       reg [3:0] high;
 
-      (* keep *) always @(posedge core_clk)
-        {high, low} <= picks_next;
+      (* keep *) always @(posedge core_clk) begin
+        if (!picks_hold)
+          {high, low} <= data_fire ? picks_fire : picks_load;
+      end
 
       assign align_low[4*copy +: 4] = low;
       assign align_high[4*copy +: 4] = high;

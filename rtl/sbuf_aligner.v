@@ -35,27 +35,22 @@ module sbuf_aligner (
     end
   end
 
-  // FINE SHIFT AND LANE MASK
-  // The lane mask is folded into the one-hot shift, one select per lane, so that the beat
-  // leaves on the last OR of the shift. The selects are kept nets, as otherwise synthesis
-  // moves the mask behind the shift, where it lands after the long wire to the east column.
-  (* keep *) wire [63:0] lane_shift;     // shift s of lane k in bit 8*k+s
+  // FINE SHIFT
+  // One AND-OR level on a one-hot shift, instead of three levels of 2:1 selects.
+  reg [63:0] shift_one;
+  integer    s;
 
+  always @* begin
+    shift_one = 64'd0;
+    for (s = 0; s < 8; s = s + 1)
+      shift_one = shift_one | ({64{shift[s]}} & window[8*s +: 64]);
+  end
+
+  // LANE MASK
   genvar k;
   generate
     for (k = 0; k < 8; k = k + 1) begin : lane
-      reg [7:0] byte_out;
-      integer   s;
-
-      assign lane_shift[8*k +: 8] = shift & {8{lanes[k]}};
-
-      always @* begin
-        byte_out = 8'd0;
-        for (s = 0; s < 8; s = s + 1)
-          byte_out = byte_out | ({8{lane_shift[8*k + s]}} & window[8*(k + s) +: 8]);
-      end
-
-      assign beat[8*k +: 8] = byte_out;
+      assign beat[8*k +: 8] = {8{lanes[k]}} & shift_one[8*k +: 8];
     end
   endgenerate
 

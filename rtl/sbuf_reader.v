@@ -62,7 +62,7 @@ module sbuf_reader #(parameter RETURN_DEPTH = 6) (
   wire [11:0] command_offset;
   wire [12:0] command_length;
   wire        beat_valid;
-  (* keep *) wire [63:0] beat_data;   // leaves the aligner on the last OR of the shift
+  wire [63:0] beat_data;
   wire [3:0]  beat_count;
   wire        beat_last;
   wire        beat_error;

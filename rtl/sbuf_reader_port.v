@@ -91,11 +91,8 @@ module sbuf_reader_port (
   always @(posedge core_clk)
     data <= ({64{beat_taken}} & beat_data) | data_other;
 
-  // The spare entry takes the beat at every edge while it is empty, so its load select is
-  // the spare valid flop alone instead of a term of the late beat_valid and data_ready. Its
-  // contents are read only while it is valid.
   always @(posedge core_clk) begin
-    if (!spare_valid) begin
+    if (arrive & ~load) begin
       spare_data <= beat_data;
       spare_count <= beat_count;
       spare_last <= beat_last;

@@ -80,10 +80,78 @@ the setting was dropped again.
 The last run repeats the 0ed052a figures exactly; its placement is the
 picture in the README (``sbuf_place.png``, cell density, ``make top-picture``).
 
+Return path trials
+------------------
+
+The worst path at 5af7a5c was placed as below (coordinates in um, from the
+placed database of ``make top-place-func``). The select copy sits in the middle
+of the spine, its first AND-OR gate sits beside the return pins of bank 1's
+bytes 14 and 15 at the east end of that partition's pin row, and the window
+bit comes back to the middle before the beat goes east::
+
+    u_reader1.u_order.select[3].high[1]/QN     64.3 ps   x 286
+    _34160_ (AO22, bank 1)                    269.6 ps   x 504
+    _34170_ (NOR2, window)                    450.6 ps   x 313
+    _35098_ (OR4, fine shift)                 585.6 ps   x 313
+    _35099_ (AND2, lane mask)                 841.8 ps   x 543
+    u_reader1.u_port.data[22]/D               891.2 ps   x 563
+
+Each reader's 128-bit word is spread over about 206 um of the partition's pin
+row, in four groups of four bytes (bank 1 has bytes 0 to 3 at x 309 to 324 and
+bytes 12 to 15 at x 500 to 515). The select therefore travels about 215 um out
+and reaches its gate at 211 ps, and the window bit is back in the middle at
+429 ps. The two legs take far more than the miss. We tried two RTL changes
+against this. Neither changed a cycle at the ports, and both were reverted.
+
+- The lane mask was folded into per-lane one-hot shift selects, kept as nets,
+  so that the beat leaves the aligner on the last OR of the fine shift, and
+  the spare entry loaded at every edge while empty, so that its load select
+  is the spare valid flop (5263dc5). The AND2 at the east end went away, but
+  placement repair put a buffer in its place at the end of the wire
+  (``place21882``, BUFx12f, 195.6 ps), so the east leg was no shorter.
+- The select copies took one shared, kept next-state net and lost their
+  enable, so that each copy flop had a single input net and could move out
+  to its gates (6b2e538). The placer still set every copy in the middle
+  (reader 0's copy 3 drove its first inverter at x 238 and its AO22 at
+  x 387).
+
+=====================================  ==========  ============  =========  ================
+run                                    WNS (ps)    TNS (ps)      failing    output buffer
+=====================================  ==========  ============  =========  ================
+957d05b, before (9845709, same RTL)    -52.7       -1,087.2      56         -52.7, 47 failing
+5263dc5, lane mask in the shift        -119.7      -4,112.4      218        -66.8, 123 failing
+6b2e538, shared select net             -175.0      -6,118.1      192        -76.0, 145 failing
+=====================================  ==========  ============  =========  ================
+
+The last column is the worst slack and the number of failing endpoints at the
+readers' ``data`` and ``spare_data`` registers. The worst endpoints of the two
+trials lay elsewhere, in paths that neither change touched::
+
+    u_desc/u_table/u_macro/raddr_in[0] (fakeregfile_32x46)  732.2  851.9 -119.7 (VIOLATED)
+    u_reader2.u_order.current_drained$_SDFF_PN1_/D           833.0 1008.1 -175.0 (VIOLATED)
+
+In the second, reader 2's order restore had been placed beside the east
+column (x 542), so the broadcast compare crossed the spine twice. Rerunning
+9845709, whose RTL is that of 957d05b, gave the figures of 5af7a5c exactly,
+so the flow is repeatable and the spread comes from the netlist alone.
+On the path itself the trials were 14 and 23 ps worse, with more of the
+readers' endpoints failing. Both trials passed ``make bench`` (17 of 17,
+latency 10 cycles, 8.0 samples per cycle). The first also passed
+``make coverage`` (lines 98.8%, 894 of 905, branches 98.4%, 481 of 489), and
+the second ``make four-state`` (4,619 samples, none unknown).
+
+We found no RTL change that removes the round trip. It needs the select
+copies placed beside the return pins that they gate, or the first AND-OR
+level placed in the middle, and both are placement matters. Fewer logic
+levels would not be enough by themselves, because the east leg of about
+260 ps and the buffer that repair adds at its end stay in any case.
+
 Not run or not checked
 ----------------------
 
-- The trial goal is not met: -52.7 ps at 0ed052a, with two endpoints beyond
-  -44 ps and 56 failing in all. The return path from the banks through the
-  aligner to the east column is the open item.
+- The trial goal is not met: -52.7 ps at 0ed052a and again at 957d05b, with
+  two endpoints beyond -44 ps and 56 failing in all. The return path from the
+  banks through the aligner to the east column is the open item, and the two
+  RTL trials above did not close it.
+- The mutant check was not run on the two trials, which were reverted.
 - Mutants at 5af7a5c: 25 of 30 over all modules, 14 of 20 in control logic.

@@ -140,18 +140,42 @@ latency 10 cycles, 8.0 samples per cycle). The first also passed
 ``make coverage`` (lines 98.8%, 894 of 905, branches 98.4%, 481 of 489), and
 the second ``make four-state`` (4,619 samples, none unknown).
 
-We found no RTL change that removes the round trip. It needs the select
-copies placed beside the return pins that they gate, or the first AND-OR
-level placed in the middle, and both are placement matters. Fewer logic
-levels would not be enough by themselves, because the east leg of about
-260 ps and the buffer that repair adds at its end stay in any case.
+A third change removed the round trip (7eac3b7). Every first-level term of
+the bank select now pairs a west bank with its east neighbour (0 with 1, 2
+with 3) in a kept net. The two return pins of such a gate lie about 270 um
+apart on either side of the middle, so the placer sets the gate between them,
+next to the select copies. The worst output buffer path now starts at the
+partition and meets its gate in the middle::
+
+    u_bank1/rt_data[127]                       -26.0 ps   x 515 (pin)
+    _39803_ (AO22, banks 0 and 1)              247.2 ps   x 260
+    _40550_ (OR4, fine shift)                  483.5 ps   x 277
+    _40551_ (AND2, lane mask)                  529.5 ps   x 312
+    u_reader0.u_port.data[15]/D                838.4 ps   slack 0.3 (MET)
+
+=====================================  ==========  ============  =========  ================
+run                                    WNS (ps)    TNS (ps)      failing    output buffer
+=====================================  ==========  ============  =========  ================
+957d05b, before                        -52.7       -1,087.2      56         -52.7, 47 failing
+7eac3b7, west and east terms paired    -104.9      -1,797.8      67         +0.3, none failing
+=====================================  ==========  ============  =========  ================
+
+No ``data`` or ``spare_data`` register of any reader fails any more. The
+worst endpoints moved to the readers' issue logic, whose RTL did not change.
+They run from the broadcast register's index through the tag compare and the
+request address adder to ``wrap_address`` and ``request_address`` of reader
+2 (-104.9 ps) and to ``rq_valid``. The order restore's ``stage_ok`` of reader
+1 fails by 41.0 ps and the select copies' own next-state paths by up to
+13.3 ps. The change passed ``make bench`` (17 of 17, latency 10 cycles,
+8.0 samples per cycle), ``make coverage`` (lines 98.8%, 886 of 897, branches
+98.4%, 483 of 491) and ``make four-state`` (4,619 samples, none unknown).
 
 Not run or not checked
 ----------------------
 
-- The trial goal is not met: -52.7 ps at 0ed052a and again at 957d05b, with
-  two endpoints beyond -44 ps and 56 failing in all. The return path from the
-  banks through the aligner to the east column is the open item, and the two
-  RTL trials above did not close it.
-- The mutant check was not run on the two trials, which were reverted.
+- The trial goal is not met. At 7eac3b7 the return path meets timing, but the
+  issue logic's broadcast compare to the request address fails by 104.9 ps,
+  and 67 endpoints fail in all. That path's placement changed with the
+  netlist, as in the trials above, and it is the open item.
+- The mutant check was not run on the trials or on 7eac3b7.
 - Mutants at 5af7a5c: 25 of 30 over all modules, 14 of 20 in control logic.

@@ -190,11 +190,7 @@ the spine straight into a register and reaches the pop logic only from there.
 The beat leaves the middle of the spine late in its cycle, so the aligner is
 driven from registers of its own. Each bank select bit has four copies, one
 for each quarter of the 15-byte window, so that each copy stands among the
-gates it drives, and the fine shift takes a one-hot select. Each first-level
-gate of the bank select pairs a west partition with the east one beside it
-(banks 0 and 1, banks 2 and 3). A reader's word is spread over about 200 um
-of each partition's pin row, and a gate on one partition's terms alone would
-be placed at those pins, far from its selects in the middle.
+gates it drives, and the fine shift takes a one-hot select.
 
 Issue decision
 --------------

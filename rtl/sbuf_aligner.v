@@ -14,34 +14,26 @@ module sbuf_aligner (
   // i+8 below 8 and next-word byte i-8 from 8 up. A beat that starts at sample 15 ends at
   // sample 6 of the next word, so 15 window bytes are enough.
   // Window bytes 2c and 2c+1 take the selects of copy c.
-  // Each first-level gate pairs a west bank (0 or 2) with the east bank beside it (1 or 3),
-  // and the pairs are kept nets. The gate then lies between the two return pin rows, near the
-  // select copies in the middle, instead of at one partition's pins with the select wired out
-  // to it and the term wired back.
-  (* keep *) wire [479:0] pairs;        // window byte i, pair p in bits 32*i+8*p+7:32*i+8*p
-  wire [119:0] window;
+  reg [119:0] window;
+  reg [3:0]   pick_low;
+  reg [3:0]   pick_high;
+  reg [3:0]   pick_next;
+  integer     i;
+  integer     b;
 
-  genvar i;
-  generate
-    for (i = 0; i < 15; i = i + 1) begin : window_byte
-      wire [3:0] pick_low = low[4*(i/2) +: 4];
-      wire [3:0] pick_high = high[4*(i/2) +: 4];
-      wire [3:0] pick_up = (i < 8) ? pick_high : {pick_high[2:0], pick_high[3]};
-      wire [7:0] low_term [0:3];
-      wire [7:0] up_term [0:3];
-
-      genvar b;
-      for (b = 0; b < 4; b = b + 1) begin : bank
-        assign low_term[b] = {8{pick_low[b]}} & head_data[128*b + 8*i +: 8];
-        assign up_term[b] = {8{pick_up[b]}} & head_data[128*b + 8*((i + 8) % 16) +: 8];
+  always @* begin
+    window = 120'd0;
+    for (i = 0; i < 15; i = i + 1) begin
+      pick_low = low[4*(i/2) +: 4];
+      pick_high = high[4*(i/2) +: 4];
+      pick_next = {pick_high[2:0], pick_high[3]};
+      for (b = 0; b < 4; b = b + 1) begin
+        window[8*i +: 8] = window[8*i +: 8] | ({8{pick_low[b]}} & head_data[128*b + 8*i +: 8]);
+        window[8*i +: 8] = window[8*i +: 8] | ({8{i < 8 ? pick_high[b] : pick_next[b]}}
+                                              & head_data[128*b + 8*((i + 8) % 16) +: 8]);
       end
-
-      assign pairs[32*i +: 32] = {up_term[2] | up_term[3], up_term[0] | up_term[1],
-                                  low_term[2] | low_term[3], low_term[0] | low_term[1]};
-      assign window[8*i +: 8] = pairs[32*i +: 8] | pairs[32*i + 8 +: 8] | pairs[32*i + 16 +: 8]
-                                | pairs[32*i + 24 +: 8];
     end
-  endgenerate
+  end
 
   // FINE SHIFT
   // One AND-OR level on a one-hot shift, instead of three levels of 2:1 selects.

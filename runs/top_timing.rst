@@ -170,12 +170,19 @@ request address adder to ``wrap_address`` and ``request_address`` of reader
 8.0 samples per cycle), ``make coverage`` (lines 98.8%, 886 of 897, branches
 98.4%, 483 of 491) and ``make four-state`` (4,619 samples, none unknown).
 
+The paired terms are not kept on the main line. The whole level came out
+52 ps worse, with 11 more failing endpoints, and the new worst path lies in
+logic that the change did not touch, so the placement moved rather than the
+design improving. The RTL on the main line stays that of 957d05b (the aligner
+and the specification were taken back to it), and the first full pass runs with it.
+The round trip through bank 1's pins remains in that netlist.
+
 Not run or not checked
 ----------------------
 
-- The trial goal is not met. At 7eac3b7 the return path meets timing, but the
-  issue logic's broadcast compare to the request address fails by 104.9 ps,
-  and 67 endpoints fail in all. That path's placement changed with the
-  netlist, as in the trials above, and it is the open item.
+- The trial goal is not met on the main line: -52.7 ps at 957d05b, with two
+  endpoints beyond -44 ps. At 7eac3b7, which is not kept, the return path met
+  timing but the issue logic's broadcast compare to the request address
+  failed by 104.9 ps, with 67 endpoints failing in all.
 - The mutant check was not run on the trials or on 7eac3b7.
 - Mutants at 5af7a5c: 25 of 30 over all modules, 14 of 20 in control logic.

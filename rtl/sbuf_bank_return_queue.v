@@ -137,6 +137,22 @@ always @(posedge core_clk) begin
     word_b <= next_word;
 end
 
-assign rt_data = front ? word_b : word_a;
+// Each 32-bit quarter of rt_data leaves under its own pin channel, so the
+// select is kept as four copies, one beside each quarter's multiplexers.
+genvar quarter;
+generate
+  for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : front_copy
+    reg select;
+
+    (* keep *) always @(posedge core_clk) begin
+      if (reset)
+        select <= 1'b0;
+      else
+        select <= next_front;
+    end
+
+    assign rt_data[32*quarter +: 32] = select ? word_b[32*quarter +: 32] : word_a[32*quarter +: 32];
+  end
+endgenerate
 
 endmodule

@@ -80,6 +80,16 @@ for {set pair 0} {$pair < 3} {incr pair} {
   create_blockage -max_density 20 -region "$zone_left $core_bottom [expr {$zone_left + 2 * $macro_width}] $macro_y"
 }
 
+# CHANNEL MOUTHS
+# Every net between a pin channel and the band passes the channel's mouth at
+# the macros' lower edge. With the taller band the last overflow of the global
+# route sat there, so cells stay sparse in a strip of ten rows each way.
+for {set pair 0} {$pair < 4} {incr pair} {
+  set mouth_left [expr {$core_left + $pair * (2 * $macro_width + $channel_width) + $macro_width}]
+  create_blockage -max_density 30 -region "$mouth_left [expr {$macro_y - 2.7}] \
+    [expr {$mouth_left + $channel_width}] [expr {$macro_y + 2.7}]"
+}
+
 # SPINE EDGE PINS
 # The band under the macros is the only way across the partition, because
 # the macros block M1 to M4. Each pin channel therefore owns a quarter of the

@@ -12,7 +12,7 @@ set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_
 # The platform's clock wire estimate is 51 ohm/um. The tree is routed on the
 # upper layers, so it is estimated as M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*}
 
 # MACRO CLOCK PINS
 # The tree builder puts macros on a tree of their own, which clocks them well
@@ -114,7 +114,8 @@ report_clock_tree $reports/cts_clock_before_repair.rpt
 # hold at both.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# Scan flops may be sized up. A head select's SDFHx1 took 124 ps into a 13 fF wire.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 80
 

@@ -672,9 +672,12 @@ and placement. Macro sizes come from the fakeram LEF views.
 Outline
 -------
 
-The die is 565 x 283 um, with the long axis west to east (2.00:1). Two
-partitions stand north of a horizontal spine and two south of it, with a
-12 um plain channel between the west and east pairs.
+The die was planned at 565 x 283 um, with the long axis west to east
+(2.00:1). Two partitions stand north of a horizontal spine and two south of
+it, with a 12 um plain channel between the west and east pairs. The table
+gives the plan. The partitions are now 111.78 um tall to route (see
+Partition below), so the die is 566.08 x 301.86 um (1.88:1), and the
+floorplan check holds each level to its built outline within 5%.
 
 =================  ==========  ===========
 Strip              Width (um)  Height (um)
@@ -706,15 +709,18 @@ estimate of 3,000 um2, and each micron of width adds 103 um2. A partition's
 pins are all on its spine edge. The north pair faces south, and the south
 pair is mirrored (MX) to face north.
 
-The first trial global route changed the height. Every net from one pin
-channel to another must cross under the macros, which block M1 to M4, and
-about 430 nets must cross under each back-to-back pair (256 port word bits,
-128 write data bits and the macro controls). A 19 um band has too few M2 and
-M4 tracks for them, so the core now has 392 rows and the band is 21.8 um.
-The partition is 255.96 x 107.46 um, 4.3% taller than planned, and its cells
-and macros fill 51.3% of the core. The band still overflows in the trial
-global route (see the placement run record), so the height or the placement
-of the logic by bit slice is still open.
+The global routes changed the height twice. Every net from one pin channel
+to another must cross under the macros, which block M1 to M4, and about 430
+nets must cross under each back-to-back pair (256 port word bits, 128 write
+data bits and the macro controls). A 19 um band has too few M2 and M4 tracks
+for them, so the core first grew to 392 rows and a 21.8 um band. After the
+clock tree, about 75 nets (write data, macro addresses and the return queues'
+clock leaves) still took the straight path over a macro pair, where no
+horizontal track is free. The core now has 408 rows and the band is 26 um,
+which adds about 190 horizontal tracks at every cut. The partition is
+255.96 x 111.78 um, 8.5% taller than planned, and its placed cells and macros
+fill 51% of the core. Cells are also kept sparse where each pin channel meets
+the band, since every net between the two passes there.
 
 Spine
 -----

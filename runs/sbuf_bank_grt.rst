@@ -93,3 +93,26 @@ it on ``rt_data``. The return queue's head select was one flop driving the
 
 The select is now kept as four copies, one for each 32-bit quarter
 (b8eb6ff). The bench passes unchanged (17 of 17).
+
+Result
+------
+
+With the head select copies, the channel mouths kept at 30% density during
+placement and the scan flops free to size up after the tree (81d3fbb), the
+tree stage ended at +0.3 ps of setup, with hold at -23.2 ps after repair, and
+the global route cleared in 19 extra rounds::
+
+    M2              565809        207687           36.71%             0 /  0 /  0
+    M3              695831        274849           39.50%             0 /  0 /  0
+    M4              520560        184891           35.52%             0 /  0 /  0
+    M5              491329         96735           19.69%             0 /  0 /  0
+    Total          2273529        764162           33.61%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 506476 um
+
+The same outline without the mouth strips had ended the strict global route
+at 66 overflow after 50 extra rounds (acadcf5), 43 routing cells of it
+where the pin channels meet the band, at the macros' lower edge.
+
+The tree's register arrivals spread over 121.8 ps at SS (262.7 to 384.5 ps),
+against 70.3 ps at dbef2af. The latest registers are the return queue slots
+behind their clock gates.

@@ -45,13 +45,15 @@ set utilization [expr {100.0 * $cell_area / $core_area}]
 puts [format "outline %.2f x %.2f um, utilization %.1f%%, %d macros, %d flops" \
   $die_width $die_height $utilization [llength $macros] [llength $flops]]
 
+# The specification's outlines. The partition grew from the plan's 103 um to
+# 111.78 um so that its band routes, and the top with it.
 if {$level eq "sbuf_bank"} {
-  set target_width 257.0
-  set target_height 103.0
+  set target_width 256.0
+  set target_height 111.8
   set target_utilization 53.0
 } else {
-  set target_width 565.0
-  set target_height 283.0
+  set target_width 566.0
+  set target_height 301.9
   set target_utilization 0.0
 }
 incr checked

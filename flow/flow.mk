@@ -140,10 +140,11 @@ bank-cts: bank-stitch
 	  flow/scripts/clock.tcl flow/scripts/scan_reorder.tcl flow/scripts/open.tcl,\
 	  $(BANK_REPAIR) $(call openroad_stage,sbuf_bank,stitch,flow/scripts/cts.tcl,cts))
 
+# Global route without repair: see GRT_REPAIR in the stage's script.
 bank-grt: bank-cts
 	$(call run_stage,$(BANK)/grt.odb,$(BANK)/cts.odb $(BANK_SDC) flow/scripts/grt.tcl \
 	  flow/scripts/clock.tcl flow/scripts/open.tcl,\
-	  $(BANK_REPAIR) $(call openroad_stage,sbuf_bank,cts,flow/scripts/grt.tcl,grt))
+	  $(BANK_REPAIR) GRT_REPAIR=0 $(call openroad_stage,sbuf_bank,cts,flow/scripts/grt.tcl,grt))
 
 bank-route: bank-grt
 	$(call run_stage,$(BANK)/route.odb,$(BANK)/grt.odb flow/scripts/route.tcl \
@@ -244,7 +245,7 @@ top-grt top-route top-finish: private TOP_MACRO_LIBS = $(ASAP7)/lib/NLDM/fakereg
 top-grt: top-cts
 	$(call run_stage,$(TOP)/grt.odb,$(TOP)/cts.odb $(TOP_SDC) $(TOP_FINAL_LIBS) flow/scripts/grt.tcl \
 	  flow/scripts/clock.tcl flow/scripts/open.tcl,\
-	  $(TOP_REPAIR) $(call openroad_stage,sbuf,cts,flow/scripts/grt.tcl,grt))
+	  $(TOP_REPAIR) GRT_REPAIR=0 $(call openroad_stage,sbuf,cts,flow/scripts/grt.tcl,grt))
 
 top-route: top-grt
 	$(call run_stage,$(TOP)/route.odb,$(TOP)/grt.odb flow/scripts/route.tcl \

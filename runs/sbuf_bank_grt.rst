@@ -116,3 +116,26 @@ where the pin channels meet the band, at the macros' lower edge.
 The tree's register arrivals spread over 121.8 ps at SS (262.7 to 384.5 ps),
 against 70.3 ps at dbef2af. The latest registers are the return queue slots
 behind their clock gates.
+
+Timing on the routed estimate
+-----------------------------
+
+On the global route's own parasitics the same database read -597.9 ps of
+setup (TNS -613 ns, 4,593 endpoints) and -118.0 ps of hold, against +0.3 ps
+of setup on the placement estimate. The worst paths end at macro address
+and write data pins, whose nets now run around the macros instead of over
+them::
+
+     423.4 ^ reader[0].u_request_queue.candidate_address[1]$_DFFE_PP_/CLK
+     575.8 v .../QN                      33.3 fF, slew 332.5
+    1535.5 ^ place3449/Y (BUFx10)        48.9 fF
+    1745.5 ^ u_ram5.u_macro/addr_in[5]   slew 472.3, wire 210.0 ps
+    -597.9   slack (VIOLATED)
+
+Repair on that estimate did not finish. Design repair spent 18 minutes in its
+first round, since every repeater on a long net sent the router back to that
+net, and setup repair had not ended its first pass after six minutes. The
+stage now repairs design on the placement estimate, and the partition's runs
+skip the repair at global route (``GRT_REPAIR=0``), so that a detailed route
+and GDS exist for a first sign-off run. The setup miss stands open for a
+repair on the routed database.

@@ -38,19 +38,29 @@ report_stage_timing $reports/grt_before_repair
 # (50 ps at every corner) sits in their Liberty view, so the margin is the
 # same for every endpoint. Delay cells serve hold repair alone, as in the
 # tree stage.
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair_design.rpt
+# Design repair runs on placement parasitics. On the routed estimate every
+# repeater that it put on a long net sent the router back to that net, and a
+# partition run spent 18 minutes in its first round.
+# GRT_REPAIR = 0 leaves the repair to the tree stage and to an ECO on the
+# routed database. In the partition, every repair step on the routed estimate
+# sent the router back to the nets it changed, and setup repair had not
+# finished its first pass after six minutes.
+if {$::env(GRT_REPAIR)} {
+  estimate_parasitics -placement
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/route_congestion_repair_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 80
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80 -max_buffer_percent 60
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair_timing.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 80
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80 -max_buffer_percent 60
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/route_congestion_repair_timing.rpt
+}
 check_placement -verbose
 global_connect
 

@@ -238,14 +238,21 @@ TOP_REPAIR = LIB_CORNERS="SS FF" SETUP_MARGIN=5 HOLD_MARGIN=10 \
   MACRO_LIBS_SS="$(ASAP7)/lib/NLDM/fakeregfile_32x46.lib $(BANK)/sbuf_bank_slow.lib" \
   MACRO_LIBS_FF="$(ASAP7)/lib/NLDM/fakeregfile_32x46.lib $(BANK)/sbuf_bank_fast.lib"
 
-.PHONY: top-grt top-route top-finish
+.PHONY: top-repair top-grt top-route top-finish
 
-top-grt top-route top-finish: private TOP_MACRO_LIBS = $(ASAP7)/lib/NLDM/fakeregfile_32x46.lib $(BANK)/sbuf_bank_slow.lib
+top-repair top-grt top-route top-finish: private TOP_MACRO_LIBS = $(ASAP7)/lib/NLDM/fakeregfile_32x46.lib $(BANK)/sbuf_bank_slow.lib
 
-top-grt: top-cts
-	$(call run_stage,$(TOP)/grt.odb,$(TOP)/cts.odb $(TOP_SDC) $(TOP_FINAL_LIBS) flow/scripts/grt.tcl \
+# Repair on the placement estimate after the tree, then a global route without
+# repair, as in the partition.
+top-repair: top-cts
+	$(call run_stage,$(TOP)/repair.odb,$(TOP)/cts.odb $(TOP_SDC) $(TOP_FINAL_LIBS) flow/sbuf/repair.tcl \
 	  flow/scripts/clock.tcl flow/scripts/open.tcl,\
-	  $(TOP_REPAIR) GRT_REPAIR=0 $(call openroad_stage,sbuf,cts,flow/scripts/grt.tcl,grt))
+	  $(TOP_REPAIR) $(call openroad_stage,sbuf,cts,flow/sbuf/repair.tcl,repair))
+
+top-grt: top-repair
+	$(call run_stage,$(TOP)/grt.odb,$(TOP)/repair.odb $(TOP_SDC) $(TOP_FINAL_LIBS) flow/scripts/grt.tcl \
+	  flow/scripts/clock.tcl flow/scripts/open.tcl,\
+	  $(TOP_REPAIR) GRT_REPAIR=0 $(call openroad_stage,sbuf,repair,flow/scripts/grt.tcl,grt))
 
 top-route: top-grt
 	$(call run_stage,$(TOP)/route.odb,$(TOP)/grt.odb flow/scripts/route.tcl \

@@ -1,0 +1,32 @@
+source $::env(FLOW_DIR)/scripts/open.tcl
+source $::env(FLOW_DIR)/scripts/clock.tcl
+set reports $::env(WORK_DIR)/reports
+file mkdir $reports
+
+# CONSTRAINTS AND WIRES
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*}
+estimate_parasitics -placement
+report_stage_timing $reports/repair_before
+
+# REPAIR
+# On the placement estimate, as in the partition's tree stage: repair on the
+# routed estimate reroutes every net it touches. Setup at the slow corner,
+# hold at both, with the partition's slow and fast views.
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 80
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80 -max_buffer_percent 60
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_stage_timing $reports/repair
+report_clock_tree $reports/repair_clock.rpt
+write_db $::env(WORK_DIR)/repair.odb

@@ -5,7 +5,6 @@ set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROU
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $::env(WORK_DIR)/route_maze.log \
-  -bottom_routing_layer M2 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter 64 -verbose 1
 
 # ANTENNAS

@@ -113,18 +113,22 @@ BANK_REPAIR = LIB_CORNERS="SS FF" SETUP_MARGIN=5 HOLD_MARGIN=10 \
 
 # GDS of a level: the platform's cell layouts merged under the DEF at run time.
 # The fakeram and fakeregfile macros have no layout in the platform and stay empty cells.
+# KLayout reads every LEF beside the DEF, and the level's folder holds its own
+# abstracts, so the DEF is streamed from a folder of its own.
 #   $(1) design, $(2) macro LEFs, $(3) layouts of hardened partitions
 define stream_gds
+	rm -rf $(FLOW_BUILD)/$(1)/stream && mkdir -p $(FLOW_BUILD)/$(1)/stream && \
+	cp $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/stream/final.def && \
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(ASAP7)/KLayout/asap7.lyt --output $(FLOW_BUILD)/$(1)/klayout.lyt \
+	  --template $(ASAP7)/KLayout/asap7.lyt --output $(FLOW_BUILD)/$(1)/stream/klayout.lyt \
 	  --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(2) \
-	  --reference-dir $(FLOW_BUILD)/$(1) && \
+	  --reference-dir $(FLOW_BUILD)/$(1)/stream && \
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) \
-	  -rd in_def=$(FLOW_BUILD)/$(1)/final.def \
+	  -rd in_def=$(FLOW_BUILD)/$(1)/stream/final.def \
 	  -rd in_files="$(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds $(3)" \
 	  -rd seal_file= -rd layer_map= -rd out_file=$(FLOW_BUILD)/$(1)/final.gds \
-	  -rd tech_file=$(FLOW_BUILD)/$(1)/klayout.lyt \
+	  -rd tech_file=$(FLOW_BUILD)/$(1)/stream/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/$(1)/gds.log 2>&1
 endef
 

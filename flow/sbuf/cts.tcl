@@ -253,9 +253,21 @@ foreach gate $gates {
 close $report
 
 # SCAN ORDER
+# The new scan hops' design repair may size up cells that stand fixed beside
+# their pins. They may move for the legalizer, and are fixed again after it.
 source $::env(FLOW_DIR)/scripts/scan_reorder.tcl
 scan_reorder $reports/scan_reorder.rpt
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"} {
+    $inst setPlacementStatus PLACED
+    lappend fixed_cells $inst
+  }
+}
 detailed_placement
+foreach inst $fixed_cells {
+  $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

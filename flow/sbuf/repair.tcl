@@ -15,13 +15,25 @@ report_stage_timing $reports/repair_before
 # REPAIR
 # On the placement estimate, as in the partition's tree stage: repair on the
 # routed estimate reroutes every net it touches. Setup at the slow corner,
-# hold at both, with the partition's slow and fast views.
+# hold at both, with the partition's slow and fast views. Cells that stand
+# fixed beside their pins may grow, so they may move for the legalizer and
+# are fixed again after it.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 80
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80 -max_buffer_percent 60
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+set fixed_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"} {
+    $inst setPlacementStatus PLACED
+    lappend fixed_cells $inst
+  }
+}
 detailed_placement
+foreach inst $fixed_cells {
+  $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 global_connect
 

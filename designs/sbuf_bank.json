@@ -28,6 +28,7 @@
     "files": [
       "rtl/sbuf_sync2.v",
       "rtl/sbuf_reset_sync.v",
+      "sim/fakeregfile_32x46.v",
       "rtl/sbuf_regfile_32x46.v",
       "rtl/sbuf_aligner.v",
       "rtl/sbuf_reader_port.v",

@@ -35,7 +35,26 @@ sbuf_bank  dbef2af    clock tree          -22.7        -2,743.2       -10.8 --  
 sbuf_bank  dbef2af    global route        stopped      --             --    not clear --   --
 sbuf       743d622    global placement    -59.2        -1,185.9       --    --        --   115,982
 sbuf       4b2237a    global placement    -107.7       -236.9         --    --        --   --
+sbuf_bank  9904193    clock tree          -21.3        -942.3         -11.9 5,828*    --   14,636
+sbuf_bank  acadcf5    clock tree          -77.7        -19,587.1      -6.5  66        --   --
+sbuf       957d05b    global placement    -52.7        -1,087.2       --    --        --   --
+sbuf_bank  81d3fbb    clock tree          +0.3         0              -23.2 0         --   14,703
+sbuf_bank  81d3fbb    global route        -597.9       -613,116.5     -118  0         --   14,703
+sbuf_bank  409415b    sign-off (SS)       -792.4       -888,100       -115  0         9     --
+sbuf       acadcf5    global placement    -142.9       -12,274.8      --    --        --   --
+sbuf       409415b    clock tree          -618.8       -362,717.7     -497  --        --   --
 =========  =========  ==================  ===========  =============  ====  ========  ===  ===========
+
+From 9904193 on, the tree stage groups the scan chains by clock leaf. The
+overflow marked * is a global route with the overflow allowed and ten extra
+rounds, run outside the flow for its congestion report; the others are the
+flow's global route, which stops on any overflow after 50 rounds. The
+partition is 111.78 um tall from acadcf5 on. The global route row times the
+routed estimate before any repair; the sign-off row is ``signoff run`` on the
+GDS (hold at FF, DRC the router's violations, which the layout deck passed).
+``signoff.csv`` holds the figures of the last recorded sign-off run of each
+level, as ``signoff run --record`` writes them. Records of this pass:
+``sbuf_bank_grt.rst`` and ``first_pass.rst``.
 
 The first partition run used ``RETURN_DEPTH`` 4 and a return queue whose head
 went through a multiplexer to the pins; the depth was then set to 6 and the

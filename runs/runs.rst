@@ -41,7 +41,7 @@ sbuf       957d05b    global placement    -52.7        -1,087.2       --    --  
 sbuf_bank  81d3fbb    clock tree          +0.3         0              -23.2 0         --   14,703
 sbuf_bank  81d3fbb    global route        -597.9       -613,116.5     -118  0         --   14,703
 sbuf_bank  409415b    sign-off (SS)       -792.4       -888,100       -115  0         9     --
-sbuf       acadcf5    global placement    -142.9       -12,274.8      --    --        --   --
+sbuf       81d3fbb    global placement    -142.9       -12,274.8      --    --        --   --
 sbuf       409415b    clock tree          -618.8       -362,717.7     -497  --        --   --
 =========  =========  ==================  ===========  =============  ====  ========  ===  ===========
 

@@ -7,12 +7,16 @@ in four hardened bank partitions. Four reader engines replay any committed part 
 sectors, each at eight samples per core cycle, while the host buffer bus crosses the block in
 exactly two core cycles. The block is built in ASAP7 with the ORFS platform's fakeram macros.
 
-![Placed top level](runs/sbuf_place.png)
+The design is **not signed off**. The partition `sbuf_bank` has been taken to GDS and its three
+timing views, and `signoff run` judged it (SIGNOFF FAIL, 19 checks passed, 8 failed). The top has
+its clock tree on the routed partition's views; its repair, routing and GDS are in progress.
+Each figure below names the commit of the run that made it.
 
-The design is **not signed off**. Both levels have been taken through scan stitching after
-global placement. The partition has a clock tree, but its global route has not cleared its
-overflow, so neither level has a detailed route, a GDS or a full sign-off run yet. Each figure below
-names the commit of the run that made it.
+![Routed partition, cell density](runs/sbuf_bank_final.png)
+
+The picture is the routed partition at 409415b (`make bank-final-picture`): eight macros along
+the north edge, the logic band along the spine edge and the pin channels between macro pairs.
+The placed top level at 5af7a5c is `runs/sbuf_place.png`.
 
 ## Targets and results
 
@@ -21,22 +25,27 @@ views and is an estimate.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| reader rate, workload (four readers, whole sectors, writer at 600 MHz) | 8.0 samples per cycle | 8.0 | make bench (5af7a5c) |
-| command to first beat | at most 10 cycles | 10 at most | make bench (5af7a5c) |
-| bench runs on the RTL | all pass | 12 of 12 | make bench (5af7a5c) |
-| line and branch coverage | 90% each | 98.7% and 98.2% at 288a55b; passes at 5af7a5c | make coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 14 of 20 | make mutants (5af7a5c) |
+| reader rate, workload (four readers, whole sectors, writer at 600 MHz) | 8.0 samples per cycle | 8.0 | make bench (b8eb6ff); partition sign-off (3ecdf7b) |
+| command to first beat | at most 10 cycles | 10 at most | make bench (b8eb6ff) |
+| bench runs on the RTL | all pass | 12 of 12 | make bench (b8eb6ff) |
+| line and branch coverage, whole block | 90% each | 98.7% and 98.2% at 288a55b; passes at 5af7a5c | make coverage |
+| branch coverage, partition's own modules | 90% | 89.2% (66 of 74) | partition sign-off (3ecdf7b) |
+| mutants caught, whole block | 26 of 30, 14 of 20 in control | 25 of 30, 14 of 20 | make mutants (5af7a5c) |
+| mutants caught, partition's own draw | 26 of 30, 14 of 20 in control | 20 of 30, 13 of 20 | partition sign-off (3ecdf7b) |
 | no control output unknown after any reset | none | none of 4,619 samples | make four-state (288a55b) |
 | scan shift through every chain | all chains | 4 of 4 and 22 of 22, on placed netlists | make scan-shift (d797289) |
-| partition size, synthesized and placed | about 21,000 cells | 17,629 and 20,337 at `RETURN_DEPTH` 6 | make bank-place (dbef2af) |
+| partition size, synthesized and placed | about 21,000 cells | 17,717 synthesized at `RETURN_DEPTH` 6 | partition sign-off (3ecdf7b) |
 | top's own cells, synthesized and placed | about 16,000 (placed about 23,000) | 33,560 and 47,311 | make top-place (743d622) |
-| partition outline and utilization | 257 x 103 um, 53% | 255.96 x 107.46 um, 53.1% | make check-floorplan (dbef2af) |
-| partition setup slack after placement, SS, func | no worse than -44 ps | -16.8 ps | make bank-place-func (dbef2af) |
-| partition setup slack after its clock tree, SS | -- | -22.7 ps (hold -10.8 ps) | make bank-cts (dbef2af) |
-| partition insertion delay, SS and FF | -- | 281.9 ps and 169.7 ps | make bank-cts (dbef2af) |
-| partition global route | no overflow | not cleared in two sets of 50 extra rounds | make bank-grt (dbef2af) |
-| top setup slack after placement, SS, func | no worse than -44 ps | -52.7 ps (TNS -1.09 ns, 56 endpoints) | make top-place-func (5af7a5c) |
-| top outline | about 565 x 283 um, 2:1 | 566.08 x 293.22 um | make top-floorplan (d887851) |
+| partition outline and utilization | 257 x 103 um, 53% | 255.96 x 111.78 um, 51.1% placed | make check-floorplan (fedc3cb) |
+| top outline | about 565 x 283 um, 2:1 | 566.08 x 301.86 um, 1.88:1 | make check-floorplan-top (fedc3cb) |
+| partition global route | no overflow | 0 after 19 extra rounds | make bank-grt (81d3fbb) |
+| partition detailed route | no violation | 9 left after 20 passes | make bank-route (666d940) |
+| partition setup and hold, signed off, SS/FF | 0 ps | setup -792 ps, hold -115 ps | partition sign-off (3ecdf7b) |
+| partition clock slew at TT | 60 ps | 513 ps | partition sign-off (3ecdf7b) |
+| partition IR drop | 0.5% | 0.76% | partition sign-off (3ecdf7b) |
+| partition DRC (layout deck) | clean | clean | partition sign-off (3ecdf7b) |
+| partition power | -- | 56.1 mW | partition sign-off (3ecdf7b) |
+| top setup slack after placement, SS, func | no worse than -44 ps | -142.9 ps (-52.7 ps at 957d05b) | make top-place-func (81d3fbb) |
 | protocol models | no error, bound held | no error, bound reached exactly | make model (4c72f62) |
 
 ## What is closed and what is open
@@ -45,25 +54,27 @@ Closed:
 - The specification, interface, design review and protocol models (doc/).
 - Full RTL of both levels and a self-checking bench of twelve runs that passes, with coverage
   in CI and a four-state reset run.
-- Both levels through synthesis, floorplan, power grid, scan flop replacement, global placement
-  and scan stitching by location, with a scan shift simulation of every chain.
-- The flow's stages after placement for both levels (clock tree, global and detailed route,
-  finish with GDS, and the partition's views one corner a run), and `make signoff`, which runs
-  them, the sign-off command on both levels and the own checks.
+- Both levels through synthesis, floorplan, power grid, scan flop replacement, global placement,
+  scan stitching by location, and clock trees, which regroup each scan chain by clock leaf.
+- The partition through global and detailed routing, fill, extraction, GDS and its timing views,
+  and a full `signoff run` on it (runs/first_pass.rst, runs/signoff.csv).
 - The own checks (flat timing, skew and insertion delay, clock slew, partition utilization and
   channels, Vt mix), each seen to fail on a bad input; trial figures only (doc/integration.rst).
 
 Open:
-- The partition's global route does not clear its overflow in the band and pin channels under
-  its macros (runs/sbuf_bank_route.rst, runs/return_head.rst). No detailed route, GDS, views or
-  full sign-off run exists for either level, so the own checks have not run on final inputs.
-- Top timing after placement misses the trial goal by 8.7 ps: the return words' path from
-  the aligner's select copies to the readers' output registers in the east column
-  (runs/top_timing.rst). Single runs move by up to about 100 ps with small changes.
-- The top's clock tree stage (flow/sbuf/cts.tcl) has run only on the placed partition views,
-  whose clock pin carries the unbuffered clock net; it needs the routed partition's views.
-- The mutant check misses its bar over all modules by one mutant (signoff/pending,
-  runs/mutants.rst).
+- The partition fails sign-off on slack, clocks, electrical, routing, lvs, ir, coverage and
+  mutants (signoff/pending). The setup miss comes from the macro address and write data nets,
+  which run around the macros once routed: no repair has yet run on routed parasitics, and repair
+  on the global route's estimate did not finish (runs/sbuf_bank_grt.rst). The return queues'
+  gated clocks reach 513 ps of slew once routed.
+- The partition's tree is about 495 ps deep in its slow view, more than the top's own register
+  tree, so the top cannot drive the partition pins early enough; the top's tree stage read
+  -618.8 ps of setup and -497.1 ps of hold before repair (runs/first_pass.rst).
+- The top has no route, GDS or sign-off run yet, so the own checks and the scan shift run have
+  not run on final inputs. The RTL freeze is not declared.
+- Top timing after placement misses the trial goal (-142.9 ps at 81d3fbb, -52.7 ps at 957d05b);
+  single runs move by tens of ps with small changes (runs/top_timing.rst).
+- The mutant checks miss their bars (signoff/pending, runs/mutants.rst).
 - The top's own cells are twice the estimate (33,560 against about 16,000), mostly the readers'
   copies of the broadcast and table word that closed their timing.
 - ECO, hand-off views and release.
@@ -83,7 +94,7 @@ the protocol models (installed from Debian by `make model`).
 | `make model` | the Murphi models (outside CI, about ten minutes) |
 | `make bank-place`, `make top-place` | each level through global placement |
 | `make bank-views`, `make top-finish` | each level to GDS (and the partition's views) |
-| `make scan-shift` | the shift simulation of every chain of both levels |
+| `make scan-shift` | the shift simulation of every chain of both levels, on the final netlists |
 | `make checks` | the own checks on the sign-off outputs of both levels |
 | `make signoff` | both levels to GDS, `signoff run` on each, the own checks and the shift and four-state runs (hours) |
 | `make early` | `signoff run --early` on both levels |

@@ -83,7 +83,11 @@ earliest nets::
     u_bank1/core_clk: wanted -22.3 ps, arrival 327.1 ps on clknet_1_1_0_core_clk_tree31045_regs
 
 The top then read -618.8 ps of setup and -497.1 ps of hold on the placement
-estimate after its tree. A partition tree of about 300 ps at SS, as the
+estimate after its tree. The new repair stage (``make top-repair``, SS and FF
+on the placement estimate with the partition's slow and fast views) left
+-412.1 ps of setup and +10.0 ps of hold. The global route that followed had
+no overflow (M2 43%, M4 34%, M6 13% used), and on its own estimate the top
+read -606.9 ps of setup (TNS -380.7 ns) and -72.0 ps of hold. A partition tree of about 300 ps at SS, as the
 placement estimate gave, or a top register tree made later by the
 difference, is needed before the top can close.
 
@@ -91,5 +95,7 @@ Not run or not checked
 ----------------------
 
 - No repair ran on routed parasitics at either level.
-- The top's repair, global route, detailed route, GDS and sign-off had not
-  finished when this record was written.
+- The top's detailed route had not finished its first pass when this record
+  was written (13,481 violations at 80% of it, 14 minutes in), so the top has
+  no GDS or sign-off run, and the own checks and the scan shift run have not
+  run on final inputs.

@@ -43,6 +43,8 @@ sbuf_bank  81d3fbb    global route        -597.9       -613,116.5     -118  0   
 sbuf_bank  409415b    sign-off (SS)       -792.4       -888,100       -115  0         9     --
 sbuf       81d3fbb    global placement    -142.9       -12,274.8      --    --        --   --
 sbuf       409415b    clock tree          -618.8       -362,717.7     -497  --        --   --
+sbuf       409415b    repair              -412.1       -306,659.9     +10   --        --   --
+sbuf       409415b    global route        -606.9       -380,706.4     -72   0         --   --
 =========  =========  ==================  ===========  =============  ====  ========  ===  ===========
 
 From 9904193 on, the tree stage groups the scan chains by clock leaf. The

@@ -9,7 +9,8 @@ exactly two core cycles. The block is built in ASAP7 with the ORFS platform's fa
 
 The design is **not signed off**. The partition `sbuf_bank` has been taken to GDS and its three
 timing views, and `signoff run` judged it (SIGNOFF FAIL, 19 checks passed, 8 failed). The top has
-its clock tree on the routed partition's views; its repair, routing and GDS are in progress.
+its clock tree on the routed partition's views, a repair stage and a global route without
+overflow; its detailed route, GDS and sign-off run are still to come.
 Each figure below names the commit of the run that made it.
 
 ![Routed partition, cell density](runs/sbuf_bank_final.png)
@@ -70,8 +71,9 @@ Open:
 - The partition's tree is about 495 ps deep in its slow view, more than the top's own register
   tree, so the top cannot drive the partition pins early enough; the top's tree stage read
   -618.8 ps of setup and -497.1 ps of hold before repair (runs/first_pass.rst).
-- The top has no route, GDS or sign-off run yet, so the own checks and the scan shift run have
-  not run on final inputs. The RTL freeze is not declared.
+- The top has no detailed route, GDS or sign-off run yet (its global route at 409415b reads
+  -606.9 ps of setup and -72.0 ps of hold), so the own checks and the scan shift run have not run
+  on final inputs. The RTL freeze is not declared.
 - Top timing after placement misses the trial goal (-142.9 ps at 81d3fbb, -52.7 ps at 957d05b);
   single runs move by tens of ps with small changes (runs/top_timing.rst).
 - The mutant checks miss their bars (signoff/pending, runs/mutants.rst).

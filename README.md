@@ -29,9 +29,9 @@ views and is an estimate.
 | reader rate, workload (four readers, whole sectors, writer at 600 MHz) | 8.0 samples per cycle | 8.0 | make bench (b8eb6ff); partition sign-off (3ecdf7b) |
 | command to first beat | at most 10 cycles | 10 at most | make bench (b8eb6ff) |
 | bench runs on the RTL | all pass | 12 of 12 | make bench (b8eb6ff) |
-| line and branch coverage, whole block | 90% each | 98.7% and 98.2% at 288a55b; passes at 5af7a5c | make coverage |
+| line and branch coverage, whole block | 90% each | 98.7% and 98.2% at 288a55b; passes at 8cbb074 | make coverage |
 | branch coverage, partition's own modules | 90% | 89.2% (66 of 74) | partition sign-off (3ecdf7b) |
-| mutants caught, whole block | 26 of 30, 14 of 20 in control | 25 of 30, 14 of 20 | make mutants (5af7a5c) |
+| mutants caught, whole block | 26 of 30, 14 of 20 in control | 25 of 30, 14 of 20 | make mutants in the CI run (8cbb074) |
 | mutants caught, partition's own draw | 26 of 30, 14 of 20 in control | 20 of 30, 13 of 20 | partition sign-off (3ecdf7b) |
 | no control output unknown after any reset | none | none of 4,619 samples | make four-state (288a55b) |
 | scan shift through every chain | all chains | 4 of 4 and 22 of 22, on placed netlists | make scan-shift (d797289) |

@@ -188,9 +188,9 @@ are kept a second time beside the pop logic, so ``rdN_data_ready`` crosses
 the spine straight into a register and reaches the pop logic only from there.
 
 The beat leaves the middle of the spine late in its cycle, so the aligner is
-driven from registers of its own. Each bank select bit has four copies, one
-for each quarter of the 15-byte window, so that each copy stands among the
-gates it drives, and the fine shift takes a one-hot select.
+driven from registers of its own. Each bank select bit has eight copies, one
+for each two bytes of the window, so that each copy stands among the gates
+it drives, and the fine shift takes a one-hot select.
 
 Issue decision
 --------------

@@ -70,6 +70,13 @@ slew and the pulse width misses come from the return queues' gated clocks,
 whose leaves span the band and the pin channels; on the placement estimate
 their worst slew had been 128 ps.
 
+``make scan-shift-bank`` on the partition's final netlist, whose chains the
+tree stage had regrouped by clock leaf, passed (8ad1ccc)::
+
+    4 chains, 4373 scan flops, longest chain 1094
+    4 passed, 0 failed
+    SCAN SHIFT PASS sbuf_bank: 4 chains, 2204 cycles in 136 s
+
 Top tree on the routed views
 ----------------------------
 

@@ -34,7 +34,7 @@ views and is an estimate.
 | mutants caught, whole block | 26 of 30, 14 of 20 in control | 25 of 30, 14 of 20 | make mutants in the CI run (8cbb074) |
 | mutants caught, partition's own draw | 26 of 30, 14 of 20 in control | 20 of 30, 13 of 20 | partition sign-off (3ecdf7b) |
 | no control output unknown after any reset | none | none of 4,619 samples | make four-state (288a55b) |
-| scan shift through every chain | all chains | 4 of 4 and 22 of 22, on placed netlists | make scan-shift (d797289) |
+| scan shift through every chain | all chains | partition 4 of 4 on its final netlist (409415b); top 22 of 22 on placed netlists (d797289) | make scan-shift-bank (8ad1ccc), make scan-shift (d797289) |
 | partition size, synthesized and placed | about 21,000 cells | 17,717 synthesized at `RETURN_DEPTH` 6 | partition sign-off (3ecdf7b) |
 | top's own cells, synthesized and placed | about 16,000 (placed about 23,000) | 33,560 and 47,311 | make top-place (743d622) |
 | partition outline and utilization | 257 x 103 um, 53% | 255.96 x 111.78 um, 51.1% placed | make check-floorplan (fedc3cb) |

@@ -104,5 +104,5 @@ Not run or not checked
 - No repair ran on routed parasitics at either level.
 - The top's detailed route had not finished its first pass when this record
   was written (13,481 violations at 80% of it, 14 minutes in), so the top has
-  no GDS or sign-off run, and the own checks and the scan shift run have not
+  no GDS or sign-off run, and the own checks and the top's scan shift have not
   run on final inputs.

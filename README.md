@@ -72,8 +72,8 @@ Open:
   tree, so the top cannot drive the partition pins early enough; the top's tree stage read
   -618.8 ps of setup and -497.1 ps of hold before repair (runs/first_pass.rst).
 - The top has no detailed route, GDS or sign-off run yet (its global route at 409415b reads
-  -606.9 ps of setup and -72.0 ps of hold), so the own checks and the scan shift run have not run
-  on final inputs. The RTL freeze is not declared.
+  -606.9 ps of setup and -72.0 ps of hold), so the own checks and the top's scan shift have not
+  run on final inputs. The RTL freeze is not declared.
 - Top timing after placement misses the trial goal (-142.9 ps at 81d3fbb, -52.7 ps at 957d05b);
   single runs move by tens of ps with small changes (runs/top_timing.rst).
 - The mutant checks miss their bars (signoff/pending, runs/mutants.rst).

@@ -63,6 +63,16 @@ coverage     branches of the partition's own modules 89.2% (66 of 74) against
 mutants      the partition's own draw: 20 of 30 and 13 of 20 caught
 ===========  =====================================================================
 
+The worst slews sit on nets that design repair had buffered against the
+placement estimate only: the input of ``place4028`` (1.33 ns at TT) and the
+select of ``read_pair[2].u_select``, which reaches its multiplexer gates at
+about 1.0 ns. The return queue slots' flops follow at 0.51 ns on their gated
+clock leaves::
+
+    place4028/A                             0.320000    1.332014   -1.012014 (VIOLATED)
+    read_pair[2].u_select/_214_/A2          0.320000    1.016485   -0.696485 (VIOLATED)
+    returned[0].u_return_queue.slot[4].word[108]$_DFF_P_/CLK    0.320000    0.512606   -0.192606 (VIOLATED)
+
 The setup miss is the one that the global route had shown (-598 ps on its
 estimate): the macros' address and write data nets run up the pin channels
 and around the macros, and no repair ran on routed parasitics. The clock

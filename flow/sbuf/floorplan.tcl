@@ -15,9 +15,18 @@ set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set west_column 15.0
 set east_column 25.0
-set channel 12.0
 set spine 60.0
 set north_strip 16.0
+
+# The partition's pins are on M5, whose vertical tracks repeat every 0.048 um
+# from the same offset in both levels. Each partition's origin therefore lies
+# on a multiple of that pitch, or the top's router finds every pin of the
+# partition off its grid. The channel is widened from 12 um to the next such
+# multiple.
+set pin_pitch 0.048
+set west_x [expr {$margin + $west_column}]
+set channel [expr {ceil(($west_x + $bank_width + 12.0) / $pin_pitch - 1e-6) * $pin_pitch
+  - $west_x - $bank_width}]
 
 set core_width [expr {$west_column + 2 * $bank_width + $channel + $east_column}]
 set core_height [expr {2 * $bank_height + $spine + $north_strip}]
@@ -51,6 +60,12 @@ place_macro -macro_name u_bank0 -location "$west_x $north_bank_y" -orientation R
 place_macro -macro_name u_bank1 -location "$east_x $north_bank_y" -orientation R0 -exact
 place_macro -macro_name u_bank2 -location "$west_x $core_bottom" -orientation MX -exact
 place_macro -macro_name u_bank3 -location "$east_x $core_bottom" -orientation MX -exact
+foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
+  set origin [lindex [[$block findInst $name] getLocation] 0]
+  if {$origin % [ord::microns_to_dbu $pin_pitch] != 0} {
+    error "partition $name at x [ord::dbu_to_microns $origin] um is off the M5 track grid"
+  }
+}
 
 # REGISTER FILES
 # The FIFO's three macros stand side by side at the west end of the spine,

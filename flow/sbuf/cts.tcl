@@ -65,10 +65,18 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # TREE
+# The global router keeps a clock net on the clock layers only when no
+# register hangs on it, so every leaf net runs on M2 and M3, at about
+# 85 ohm/um once extracted. Leaves are kept to ten sinks within 12 um. Nets
+# of 200 sinks or fewer are not clustered, and their H-tree stops once a
+# branch has fewer sinks than the buffers' fanout limit, which is set to
+# eight for the build alone. See the partition's tree stage.
+set_max_fanout 8 [current_design]
 clock_tree_synthesis -clk_nets $root_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 16 \
-  -sink_clustering_max_diameter 40 -distance_between_buffers 80 -repair_clock_nets
+  -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 10 \
+  -sink_clustering_max_diameter 12 -distance_between_buffers 80 -repair_clock_nets
+set_max_fanout 100000 [current_design]
 
 # Port budgets follow the built tree, so the SDC is read again.
 set ::clock_tree_built 1

@@ -28,9 +28,21 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
+# The global router keeps a clock net on M4 and above only when no register
+# hangs on it, so every leaf net is routed on M2 and M3, at about 85 ohm/um.
+# Clustered by buffer load alone, a return queue slot's leaves spanned 63 um
+# and reached 490 ps of slew and 150 ps of wire delay once routed (sign-off
+# at 3ecdf7b). Leaves are therefore kept to ten sinks within 12 um. The tree
+# builder clusters only nets of more than 200 sinks, so a slot's gated net
+# of 128 is split by its H-tree alone, which stops once a branch has fewer
+# sinks than the buffers' fanout limit. That limit is set to eight for the
+# build alone: it leaves four sinks on a gated leaf instead of eight.
+set_max_fanout 8 [current_design]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 12 \
+  -repair_clock_nets
+set_max_fanout 100000 [current_design]
 
 # Each macro's clock pin sits at its top edge, above the last row of its
 # channel. A buffer of its own on that row drives the pin. The macros are

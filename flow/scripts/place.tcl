@@ -40,8 +40,12 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # plain channel, where no row lies under them. Each is moved to the nearest
 # row first, because the detailed placer alone searches too long for a free
 # site that far away.
+# Wires are repeated every 80 um at most. Without that the top's worst path
+# after placement had an AND driving a 65 fF wire to a buffer 420 ps away;
+# on the top's placed database of ed7e704, repeating at 80 um took the func
+# WNS from -106.2 to -82.0 ps after the same setup repair.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 80
 
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

@@ -224,7 +224,9 @@ differ from each other and from the write's macro. Among reads, first
 requests of a command go before streaming requests, then the earlier arrival
 in the bank goes first, and for equal age the lower reader index. The two
 read ports feed the return queues through 8:1 macro multiplexers. Return
-queue entries are 128-bit registers behind clock gates. The head of each queue
+queue entries are 128-bit registers behind clock gates, one gate for each 16
+bits of an entry, so that each gate's clock net stays among its own flops
+along the logic band. The head of each queue
 is two 128-bit registers with enables, taken in turn: ``rt_data`` comes from the
 front one, and a pop only moves the front to the other register. The reader's
 pop reaches the partition late in the cycle, so it must not load a whole word.

@@ -61,21 +61,28 @@ wire [128*SLOTS-1:0] slot_terms;
 reg  [127:0]         stored_word;
 integer              e;
 
-genvar k;
+// Each slot has one clock gate for every 16 bits of its word. A slot's bits lie along
+// the whole logic band, next to the macro pins and return pins that they serve, so one
+// gate for all 128 bits spread its clock net over about 180 um and the routed leaves
+// reached 490 ps of slew. Each gate stands among its own 16 flops.
+genvar k, g;
 generate
   for (k = 0; k < SLOTS; k = k + 1) begin : slot
-    wire        gated_clk;
     reg [127:0] word;
 
-    sbuf_clock_gate u_clock_gate (
-      .clk         (core_clk),
-      .enable      (load[k]),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
+    for (g = 0; g < 8; g = g + 1) begin : group
+      wire gated_clk;
 
-    always @(posedge gated_clk) begin
-      word <= arriving_word;
+      sbuf_clock_gate u_clock_gate (
+        .clk         (core_clk),
+        .enable      (load[k]),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always @(posedge gated_clk) begin
+        word[16*g +: 16] <= arriving_word[16*g +: 16];
+      end
     end
 
     assign slot_terms[128*k +: 128] = {128{read_slot[k]}} & word;

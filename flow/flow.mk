@@ -189,7 +189,13 @@ sbuf_settings = SDC_FILE=$(TOP_SDC) \
   MACRO_LEFS="$(ASAP7)/lef/fakeregfile_32x46.lef $(BANK)/sbuf_bank_place.lef" \
   MACRO_LIBS="$(TOP_MACRO_LIBS)" \
   ASYNCHRONOUS_INPUTS="core_rst_n smp_rst_n apb_rst_n" \
-  MAX_ROUTING_LAYER=M7 PLACE_DENSITY=0.60 ROUTING_ADJUSTMENT=0.25
+  MAX_ROUTING_LAYER=M7 PLACE_DENSITY=0.60 ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT)
+# The placer and the tree stage keep the platform's 25% of each layer back.
+# The global router keeps 10%, as in the partition: with 25% the top's route
+# of ed7e704 still overflowed after 30 extra rounds, every overflow on M2, M4
+# and M6 in the spine east of its middle, while 10% left none after two
+# rounds, at 13.8% of the tracks used overall (runs/top_route.rst).
+TOP_ROUTING_ADJUSTMENT = 0.25
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts
 
@@ -245,6 +251,7 @@ TOP_REPAIR = LIB_CORNERS="SS FF" SETUP_MARGIN=5 HOLD_MARGIN=10 \
 .PHONY: top-repair top-grt top-route top-finish
 
 top-repair top-grt top-route top-finish: private TOP_MACRO_LIBS = $(ASAP7)/lib/NLDM/fakeregfile_32x46.lib $(BANK)/sbuf_bank_slow.lib
+top-grt top-route top-finish: private TOP_ROUTING_ADJUSTMENT = 0.10
 
 # Repair on the placement estimate after the tree, then a global route without
 # repair, as in the partition.

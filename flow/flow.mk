@@ -189,7 +189,8 @@ sbuf_settings = SDC_FILE=$(TOP_SDC) \
   MACRO_LEFS="$(ASAP7)/lef/fakeregfile_32x46.lef $(BANK)/sbuf_bank_place.lef" \
   MACRO_LIBS="$(TOP_MACRO_LIBS)" \
   ASYNCHRONOUS_INPUTS="core_rst_n smp_rst_n apb_rst_n" \
-  MAX_ROUTING_LAYER=M7 PLACE_DENSITY=0.60 ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT)
+  MAX_ROUTING_LAYER=M7 PLACE_DENSITY=0.60 ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) \
+  MAX_WIRE_LENGTH=80
 # The placer and the tree stage keep the platform's 25% of each layer back.
 # The global router keeps 10%, as in the partition: with 25% the top's route
 # of ed7e704 still overflowed after 30 extra rounds, every overflow on M2, M4

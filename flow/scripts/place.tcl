@@ -40,12 +40,18 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # plain channel, where no row lies under them. Each is moved to the nearest
 # row first, because the detailed placer alone searches too long for a free
 # site that far away.
-# Wires are repeated every 80 um at most. Without that the top's worst path
-# after placement had an AND driving a 65 fF wire to a buffer 420 ps away;
-# on the top's placed database of ed7e704, repeating at 80 um took the func
-# WNS from -106.2 to -82.0 ps after the same setup repair.
+# At the top, wires are repeated every MAX_WIRE_LENGTH um at most. Without
+# that the top's worst path after placement had an AND driving a 65 fF wire to
+# a buffer 420 ps away; on the top's placed database of ed7e704, repeating at
+# 80 um took the func WNS from -106.2 to -82.0 ps after the same setup repair.
+# The partition has no such limit: its repeaters crowded the pin channels, and
+# its global route no longer cleared (runs/second_pass.rst).
 estimate_parasitics -placement
-repair_design -max_wire_length 80
+if {[info exists ::env(MAX_WIRE_LENGTH)]} {
+  repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+} else {
+  repair_design
+}
 
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

@@ -195,7 +195,7 @@ sbuf_settings = SDC_FILE=$(TOP_SDC) \
 # The global router keeps 10%, as in the partition: with 25% the top's route
 # of ed7e704 still overflowed after 30 extra rounds, every overflow on M2, M4
 # and M6 in the spine east of its middle, while 10% left none after two
-# rounds, at 13.8% of the tracks used overall (runs/top_route.rst).
+# rounds, at 13.8% of the tracks used overall (runs/second_pass.rst).
 TOP_ROUTING_ADJUSTMENT = 0.25
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts

@@ -308,7 +308,8 @@ define picture
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/scripts/picture.tcl
 endef
 
-.PHONY: bank-route-estimate bank-picture bank-final-picture top-route-estimate top-picture
+.PHONY: bank-route-estimate bank-picture bank-final-picture top-route-estimate top-picture \
+  top-final-picture
 
 bank-route-estimate:
 	$(call route_estimate,sbuf_bank)
@@ -325,3 +326,7 @@ top-route-estimate:
 
 top-picture:
 	$(call picture,sbuf)
+
+top-final-picture:
+	cd $(FLOW_ROOT) && env WORK_DIR=$(TOP) PICTURE_STAGE=final PICTURE=$(TOP)/final.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/scripts/picture.tcl

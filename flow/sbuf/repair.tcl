@@ -18,8 +18,12 @@ report_stage_timing $reports/repair_before
 # hold at both, with the partition's slow and fast views. Cells that stand
 # fixed beside their pins may grow, so they may move for the legalizer and
 # are fixed again after it.
+# Setup repair runs without gate cloning: on the top of ed7e704 its one clone
+# was a clock gate of the host pipeline, made without its clock pin, which
+# left 21 registers unclocked and scan chain 19 unknown at its output
+# (runs/second_pass.rst). Every setup repair of the flow skips cloning.
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 80
+repair_timing -setup -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 80
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80 -max_buffer_percent 60
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]

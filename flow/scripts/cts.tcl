@@ -129,7 +129,7 @@ read_sdc $::env(SDC_FILE)
 # Scan flops may be sized up. A head select's SDFHx1 took 124 ps into a 13 fF wire.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*}
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 80
+repair_timing -setup -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 80
 
 # Every macro input needs 50 ps of hold at every corner. The delay cells
 # (HB*xp67), which the platform's *xp* pattern bars, do that with a fifth of

@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 85
+repair_timing -setup -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 85
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 85 -max_buffer_percent 20
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]

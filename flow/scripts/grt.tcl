@@ -53,7 +53,7 @@ if {$::env(GRT_REPAIR)} {
   global_route -end_incremental -congestion_report_file $reports/route_congestion_repair_design.rpt
 
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 80
+  repair_timing -setup -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 80
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80 -max_buffer_percent 60
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]

@@ -110,7 +110,7 @@ detailed_placement
 # Sizing, buffering and cloning against the placed wires, with LVT cells only.
 # Paths that this cannot close go back to the RTL.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap -max_utilization 80
+repair_timing -setup -skip_gate_cloning -setup_margin 0 -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap -max_utilization 80
 detailed_placement
 check_placement -verbose
 global_connect

@@ -44,3 +44,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "the APB slave decodes word addresses on apb_addr[11:2], as the interface document's APB table states; the two byte-address bits are not read"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_strb[1]", "apb_strb[2]", "apb_strb[3]", "apb_wdata[5]", "apb_wdata[6]", "apb_wdata[7]", "apb_wdata[8]", "apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "every writable register field lies in apb_wdata[4:0], in byte lane 0, so the other lanes' strobes and data bits are not read; synthesis removes the register bits that they would load"

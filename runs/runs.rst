@@ -45,6 +45,15 @@ sbuf       81d3fbb    global placement    -142.9       -12,274.8      --    --  
 sbuf       409415b    clock tree          -618.8       -362,717.7     -497  --        --   --
 sbuf       409415b    repair              -412.1       -306,659.9     +10   --        --   --
 sbuf       409415b    global route        -606.9       -380,706.4     -72   0         --   --
+sbuf       ed7e704    global placement    -106.2       -8,716.0       --    --        --   120,490
+sbuf_bank  460f1d4    global route        stopped      --             --    4,891     --   --
+sbuf       ed7e704    repair              -399.7       -277,671.9     -15.6 --        --   --
+sbuf       251dadc    global route        -393.2       -302,452.3     -21.8 0         --   --
+sbuf_bank  e3fbf92    global route        stopped      --             --    2,508     --   --
+sbuf_bank  1dd8026    clock tree          -48.4        -740.4         +7.5  --        --   14,736
+sbuf_bank  1dd8026    global route        -637.1       -462,114.0     -105  0         --   14,736
+sbuf       251dadc    sign-off (SS)       -428.9       -327,400       -13   0         0    --
+sbuf_bank  1dd8026    sign-off (SS)       -735.9       -726,600       -109  0         1    --
 =========  =========  ==================  ===========  =============  ====  ========  ===  ===========
 
 From 9904193 on, the tree stage groups the scan chains by clock leaf. The
@@ -55,8 +64,14 @@ partition is 111.78 um tall from acadcf5 on. The global route row times the
 routed estimate before any repair; the sign-off row is ``signoff run`` on the
 GDS (hold at FF, DRC the router's violations, which the layout deck passed).
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
-level, as ``signoff run --record`` writes them. Records of this pass:
-``sbuf_bank_grt.rst`` and ``first_pass.rst``.
+level, as ``signoff run --record`` writes them. Records of the first pass:
+``sbuf_bank_grt.rst`` and ``first_pass.rst``; of the second:
+``second_pass.rst``. In the second pass the top's rows of ed7e704 and 251dadc
+are one build (the global route setting of 251dadc on the flow of ed7e704,
+RTL b8eb6ff, partition of 409415b); the partition's rows of 460f1d4, e3fbf92
+and 1dd8026 are trials built in a second checkout, the last one taken to GDS
+and sign-off. The top's sign-off row gives its func setup; the run's recorded
+setup figure (-6.10 ns) is the shift mode's reset port.
 
 The first partition run used ``RETURN_DEPTH`` 4 and a return queue whose head
 went through a multiplexer to the pins; the depth was then set to 6 and the

@@ -139,3 +139,113 @@ With that overflow allowed, the detailed router took the changed nets and
 reported no violation at 20% of its first pass, six minutes in; the trial was
 then stopped to give its cores to the partition's route, so the ECO's routed
 result is not known. The script is in the repository but no stage calls it.
+
+Top route, GDS and sign-off
+---------------------------
+
+``make top-finish`` on the flow of ed7e704 with the global route setting of
+251dadc, on the partition of the first pass (409415b) and the RTL of b8eb6ff.
+The detailed router went through eight passes in 60 minutes on eight
+threads::
+
+    22255. 5208. 4484. 232. 11. 5. 5. 0.
+    router violations: 0
+
+with 1,105 mm of wire. Fill, extraction and the GDS followed (the fakeregfile
+and fakeram macros are empty cells in the GDS, as the platform has no layout
+for them). The layout picture is ``sbuf_final.png``; the outline is
+566.136 x 301.86 um.
+
+``signoff run signoff/sbuf.toml --record`` on that layout (62 minutes at
+``-j 6``, most of it in the layout deck)::
+
+    SIGNOFF FAIL sbuf (not signed off): 13 passed; failed: gatesim, equiv,
+    rtl, structure, crossings, macros, power, ir, drc, lvs, slack, clocks,
+    electrical, constrained, levels; open: mutants
+
+===========  ======================================================================
+check        result
+===========  ======================================================================
+bench        passes (17 of 17), latency 10 cycles, 8 samples per cycle
+coverage     passes
+routing      passes (0 violations)
+gatesim      every run on the final netlist fails: the host bus is not idle in
+             reset (the runs on the synthesized netlist pass)
+equiv, rtl   21 registers' clocks differ; rtl also leaves three registers of
+             the order restore undecided
+structure    32 unread APB inputs not listed, and one undriven clock pin
+crossings    21 registers without a clock of the SDC; bit 5 of each FIFO
+             pointer's synchroniser unlisted
+constrained  21 register clock pins without a clock, 65 endpoints unconstrained
+power, ir    not run: the workload fails on the final netlist
+macros       the partition's LEF differs in its obstructions on nine layers
+             from the one the layout was made with
+lvs          two shorts between top wires and the inside of u_bank0 and u_bank1
+drc          two M4 markers at x = 193.1 to 193.9 um, y = 284.3 um (354 of 1,767
+             windows)
+slack        func setup -429 ps at SS (1,597 of 10,155), -178 at TT, -58 at FF,
+             from the partitions' rt_data to reader 0's port; outputs -267 ps;
+             hold -13 ps at FF (12 endpoints); in shift mode the reset ports are
+             timed as data (apb_rst_n setup -3.23 ns, recovery -2.72 ns)
+clocks       port register skew 182 ps at SS (289 of 1,237 over 44 ps); clock
+             slew 284 ps at TT (17 of 4,556 pins over 60 ps)
+electrical   229 pins over the 320 ps slew limit at SS, worst 477 ps; four scan
+             ports meet logic without a buffer
+mutants      25 of 30 caught (26 needed), open row
+levels       fails because the partition's own run reads FAIL
+===========  ======================================================================
+
+The unclocked registers come from the top's repair stage: its setup repair
+cloned one cell, ``u_host_pipe/g_second[5].u_gate.u_cell``, and the clone has
+no clock pin::
+
+    ICGx1_ASAP7_75t_L \clone_1_u_host_pipe/g_second[5].u_gate.u_cell  (.ENA(\u_host_pipe/net23347 ),
+       .GCLK(clonenet_1_gated_clock_13),
+       .SE(net30453));
+
+Its 21 registers hold bits of the host bus's second stage. ``make
+scan-shift-top`` on the final netlist passed 21 of 22 chains and failed chain
+19 (990 flops), whose output was unknown from its first bit; a walk of the
+chain in the database found it whole from ``scan_in[19]`` to
+``scan_out[19]``, with those 21 registers in it. It was the only clone in the
+top's flow, and every setup repair now skips cloning (18dd3c5). The two FIFO
+pointer bits are now listed (2cebf41) and the 32 APB inputs allowed with their
+reason (9d47cfd): ``signoff run --only crossings`` and ``--only structure`` on
+the same layout then found nothing else in those checks. The top has not been
+rebuilt since.
+
+Partition, second sign-off run
+------------------------------
+
+The partition of the trials above, built by ``make bank-views`` on the flow of
+1dd8026 and the RTL of e3fbf92 in a second checkout, routed in 38 minutes::
+
+    13208. 3843. 2977. 226. 48. 17. 14. 14. 1. 1. 1. 1. 1. 1. 1. 1. 1. 1.
+    router violations: 1
+
+``signoff run signoff/sbuf_bank.toml --record``::
+
+    SIGNOFF FAIL sbuf_bank (not signed off): 19 passed; failed: lvs; open:
+    coverage, mutants, routing, ir, slack, clocks, electrical
+
+lvs failed only because its pending row had nothing left to cover: the run
+found no short, and the row is removed. Against the first pass (3ecdf7b):
+
+============================  =====================  =====================
+figure                        first pass             flow of 1dd8026
+============================  =====================  =====================
+clock slew at TT              513 ps (570 pins)      87 ps (1 pin)
+port register skew at SS      128 ps                 58 ps (1 of 1,301)
+router violations             9                      1
+setup at SS, TT, FF           -792, -431, -241 ps    -736, -398, -227 ps
+hold at FF                    -115 ps                -109 ps (48 endpoints)
+slew pins over 320 ps at SS   1,342                  1,146
+IR drop VDD, VSS              0.76%, 0.65%           0.57%, 0.82%
+power                         56.1 mW                56.8 mW
+synthesized cells             17,717                 17,893
+============================  =====================  =====================
+
+The worst setup path now starts at one reader's request queue and ends at
+another's candidate address, through the macro address logic; the worst
+slews are on the read pair select nets (949 ps). Neither has had a repair on
+routed wires.

@@ -1,15 +1,29 @@
 name,figure,value
+sbuf,bench_reader_latency_cycles,10
+sbuf,bench_reader_samples_per_cycle,8
+sbuf,cell_area_um2,5739.85
+sbuf,core_area_um2,169024
+sbuf,die_area_um2,170894
+sbuf,excepted_endpoints,804
+sbuf,exceptions,16
+sbuf,hold_slack_ns,-0.048334
+sbuf,max_delays_ns,0.8889
+sbuf,period_ns,0.8889
+sbuf,setup_slack_ns,-6.0964
+sbuf,synth_cells,33594
+sbuf,timed_endpoints,21483
+sbuf,wire_length_um,1.10512e+06
 sbuf_bank,bench_reader_latency_cycles,10
 sbuf_bank,bench_reader_samples_per_cycle,8
-sbuf_bank,cell_area_um2,3403.69
+sbuf_bank,cell_area_um2,3436.45
 sbuf_bank,core_area_um2,28077.6
 sbuf_bank,die_area_um2,28611.2
 sbuf_bank,excepted_endpoints,0
 sbuf_bank,exceptions,2
-sbuf_bank,hold_slack_ns,-0.115243
+sbuf_bank,hold_slack_ns,-0.113586
 sbuf_bank,period_ns,0.8889
-sbuf_bank,power_mw,56.0937
-sbuf_bank,setup_slack_ns,-0.792388
-sbuf_bank,synth_cells,17717
-sbuf_bank,timed_endpoints,20788
-sbuf_bank,wire_length_um,442773
+sbuf_bank,power_mw,56.8192
+sbuf_bank,setup_slack_ns,-0.735903
+sbuf_bank,synth_cells,17893
+sbuf_bank,timed_endpoints,21068
+sbuf_bank,wire_length_um,418984

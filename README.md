@@ -7,17 +7,25 @@ in four hardened bank partitions. Four reader engines replay any committed part 
 sectors, each at eight samples per core cycle, while the host buffer bus crosses the block in
 exactly two core cycles. The block is built in ASAP7 with the ORFS platform's fakeram macros.
 
-The design is **not signed off**. The partition `sbuf_bank` has been taken to GDS and its three
-timing views, and `signoff run` judged it (SIGNOFF FAIL, 19 checks passed, 8 failed). The top has
-its clock tree on the routed partition's views, a repair stage and a global route without
-overflow; its detailed route, GDS and sign-off run are still to come.
+The design is **not signed off**. Both levels have been taken to GDS and judged by `signoff run`
+(runs/second_pass.rst, runs/signoff.csv). The partition `sbuf_bank`, built by the flow of 1dd8026
+on the RTL of e3fbf92, reads SIGNOFF FAIL with 19 checks passed and seven open. The top `sbuf`,
+built by the flow of ed7e704 with the global route setting of 251dadc on the RTL of b8eb6ff and the
+partition of the first pass (409415b), reads SIGNOFF FAIL with 13 checks passed: its repair stage
+cloned a clock gate without its clock pin, which left 21 host pipeline registers unclocked and
+fails the gate-level, equivalence and power checks. The flow no longer clones (18dd3c5); the top
+has not been rebuilt since, and no level has been built by the flow as it now stands.
+
+**RTL freeze** is declared at e3fbf92, the last RTL change that these runs called for (one clock
+gate per 16 bits of each return queue slot). Later RTL changes need a reason from a report, a
+review or a failing test, named in their commit.
 Each figure below names the commit of the run that made it.
 
-![Routed partition, cell density](runs/sbuf_bank_final.png)
+![Routed top level, cell density](runs/sbuf_final.png)
 
-The picture is the routed partition at 409415b (`make bank-final-picture`): eight macros along
-the north edge, the logic band along the spine edge and the pin channels between macro pairs.
-The placed top level at 5af7a5c is `runs/sbuf_place.png`.
+The picture is the routed top (`make top-final-picture`, reduced to 64 colours): four partitions
+around the spine, the readers' logic dense east of the spine's middle, and the port columns at the
+west and east edges. The routed partition of the first pass is `runs/sbuf_bank_final.png`.
 
 ## Targets and results
 
@@ -26,27 +34,32 @@ views and is an estimate.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| reader rate, workload (four readers, whole sectors, writer at 600 MHz) | 8.0 samples per cycle | 8.0 | make bench (b8eb6ff); partition sign-off (3ecdf7b) |
-| command to first beat | at most 10 cycles | 10 at most | make bench (b8eb6ff) |
-| bench runs on the RTL | all pass | 12 of 12 | make bench (b8eb6ff) |
-| line and branch coverage, whole block | 90% each | 98.7% and 98.2% at 288a55b; passes at 8cbb074 | make coverage |
-| branch coverage, partition's own modules | 90% | 89.2% (66 of 74) | partition sign-off (3ecdf7b) |
-| mutants caught, whole block | 26 of 30, 14 of 20 in control | 25 of 30, 14 of 20 | make mutants in the CI run (8cbb074) |
-| mutants caught, partition's own draw | 26 of 30, 14 of 20 in control | 20 of 30, 13 of 20 | partition sign-off (3ecdf7b) |
-| no control output unknown after any reset | none | none of 4,619 samples | make four-state (288a55b) |
-| scan shift through every chain | all chains | partition 4 of 4 on its final netlist (409415b); top 22 of 22 on placed netlists (d797289) | make scan-shift-bank (8ad1ccc), make scan-shift (d797289) |
-| partition size, synthesized and placed | about 21,000 cells | 17,717 synthesized at `RETURN_DEPTH` 6 | partition sign-off (3ecdf7b) |
+| reader rate, workload (four readers, whole sectors, writer at 600 MHz) | 8.0 samples per cycle | 8.0 | make bench (e3fbf92); top sign-off (251dadc) |
+| command to first beat | at most 10 cycles | 10 at most | make bench (e3fbf92); top sign-off (251dadc) |
+| bench runs on the RTL | all pass | 12 of 12 (17 of 17 items) | make bench (e3fbf92) |
+| line and branch coverage, whole block | 90% each | 98.8% and 98.4% | top sign-off (251dadc); make coverage passes in the CI trial (18dd3c5) |
+| branch coverage, partition's own modules | 90% | 89.2% (66 of 74) | partition sign-off (1dd8026) |
+| mutants caught, whole block | 26 of 30, 14 of 20 in control | 25 of 30, 14 of 20 | top sign-off (251dadc) |
+| mutants caught, partition's own draw | 26 of 30, 14 of 20 in control | 20 of 30, 13 of 20 | partition sign-off (1dd8026) |
+| no control output unknown after any reset | none | none of 4,619 samples | make four-state (e3fbf92) |
+| scan shift through every chain | all chains | partition 4 of 4 on its final netlist (409415b); top 21 of 22 on its final netlist, chain 19 unknown behind the cloned clock gate | make scan-shift-bank (8ad1ccc), make scan-shift-top (251dadc) |
+| partition size, synthesized and placed | about 21,000 cells | 17,893 synthesized at `RETURN_DEPTH` 6 | partition sign-off (1dd8026) |
 | top's own cells, synthesized and placed | about 16,000 (placed about 23,000) | 33,560 and 47,311 | make top-place (743d622) |
 | partition outline and utilization | 257 x 103 um, 53% | 255.96 x 111.78 um, 51.1% placed | make check-floorplan (fedc3cb) |
-| top outline | about 565 x 283 um, 2:1 | 566.08 x 301.86 um, 1.88:1 | make check-floorplan-top (fedc3cb) |
-| partition global route | no overflow | 0 after 19 extra rounds | make bank-grt (81d3fbb) |
-| partition detailed route | no violation | 9 left after 20 passes | make bank-route (666d940) |
-| partition setup and hold, signed off, SS/FF | 0 ps | setup -792 ps, hold -115 ps | partition sign-off (3ecdf7b) |
-| partition clock slew at TT | 60 ps | 513 ps | partition sign-off (3ecdf7b) |
-| partition IR drop | 0.5% | 0.76% | partition sign-off (3ecdf7b) |
-| partition DRC (layout deck) | clean | clean | partition sign-off (3ecdf7b) |
-| partition power | -- | 56.1 mW | partition sign-off (3ecdf7b) |
-| top setup slack after placement, SS, func | no worse than -44 ps | -142.9 ps (-52.7 ps at 957d05b) | make top-place-func (81d3fbb) |
+| top outline | about 565 x 283 um, 2:1 | 566.14 x 301.86 um, 1.88:1 | top GDS (251dadc) |
+| partition global route | no overflow | 0 after 18 extra rounds | make bank-grt (1dd8026) |
+| partition detailed route | no violation | 1 left after 20 passes | make bank-route (1dd8026) |
+| partition setup and hold, signed off, SS/FF | 0 ps | setup -736 ps, hold -109 ps | partition sign-off (1dd8026) |
+| partition clock slew at TT | 60 ps | 87 ps (513 ps in the first pass) | partition sign-off (1dd8026) |
+| partition IR drop | 0.5% | 0.57% VDD, 0.82% VSS | partition sign-off (1dd8026) |
+| partition DRC (layout deck) | clean | clean | partition sign-off (1dd8026) |
+| partition power | -- | 56.8 mW | partition sign-off (1dd8026) |
+| top setup slack after placement, SS, func | no worse than -44 ps | -106.2 ps (-52.7 ps at 957d05b); -82.0 ps in a trial with 80 um repeaters | top placement (ed7e704), timed in func mode |
+| top global route | no overflow | 0 after 3 extra rounds | make top-grt (251dadc) |
+| top detailed route | no violation | 0 after 8 passes | make top-route (251dadc) |
+| top setup and hold, signed off, SS/FF, func | 0 ps | setup -429 ps, hold -13 ps | top sign-off (251dadc) |
+| top clock slew at TT, port register skew at SS | 60 ps, 44 ps | 284 ps, 182 ps | top sign-off (251dadc) |
+| top DRC (layout deck) | clean | 2 M4 markers | top sign-off (251dadc) |
 | protocol models | no error, bound held | no error, bound reached exactly | make model (4c72f62) |
 
 ## What is closed and what is open

@@ -66,32 +66,42 @@ views and is an estimate.
 
 Closed:
 - The specification, interface, design review and protocol models (doc/).
-- Full RTL of both levels and a self-checking bench of twelve runs that passes, with coverage
-  in CI and a four-state reset run.
+- Full RTL of both levels, frozen at e3fbf92, and a self-checking bench of twelve runs that
+  passes, with coverage in CI and a four-state reset run.
 - Both levels through synthesis, floorplan, power grid, scan flop replacement, global placement,
-  scan stitching by location, and clock trees, which regroup each scan chain by clock leaf.
-- The partition through global and detailed routing, fill, extraction, GDS and its timing views,
-  and a full `signoff run` on it (runs/first_pass.rst, runs/signoff.csv).
-- The own checks (flat timing, skew and insertion delay, clock slew, partition utilization and
-  channels, Vt mix), each seen to fail on a bad input; trial figures only (doc/integration.rst).
+  scan stitching by location, clock trees (which regroup each scan chain by clock leaf), global
+  and detailed routing, fill, extraction and GDS, and a full `signoff run` on each level
+  (runs/first_pass.rst, runs/second_pass.rst, runs/signoff.csv). The partition's timing views
+  are written one corner a session.
+- The partition's clock leaves: one clock gate per 16 bits of a return queue slot and short
+  leaves took its routed clock slew from 513 to 87 ps at TT (runs/second_pass.rst).
+- `make signoff` runs both levels' sign-off, the own checks, the scan shift and the four-state
+  run; each own check has been seen to fail on a bad input (doc/integration.rst).
 
 Open:
-- The partition fails sign-off on slack, clocks, electrical, routing, lvs, ir, coverage and
-  mutants (signoff/pending). The setup miss comes from the macro address and write data nets,
-  which run around the macros once routed: no repair has yet run on routed parasitics, and repair
-  on the global route's estimate did not finish (runs/sbuf_bank_grt.rst). The return queues'
-  gated clocks reach 513 ps of slew once routed.
-- The partition's tree is about 495 ps deep in its slow view, more than the top's own register
-  tree, so the top cannot drive the partition pins early enough; the top's tree stage read
-  -618.8 ps of setup and -497.1 ps of hold before repair (runs/first_pass.rst).
-- The top has no detailed route, GDS or sign-off run yet (its global route at 409415b reads
-  -606.9 ps of setup and -72.0 ps of hold), so the own checks and the top's scan shift have not
-  run on final inputs. The RTL freeze is not declared.
-- Top timing after placement misses the trial goal (-142.9 ps at 81d3fbb, -52.7 ps at 957d05b);
-  single runs move by tens of ps with small changes (runs/top_timing.rst).
+- No level has been built by the flow as it now stands: the top's recorded run predates the
+  partition's new clock gates, the end of gate cloning and the top's new tree settings, and the
+  partition's recorded run predates the end of gate cloning. The next full build is the first
+  of both levels together on the frozen RTL.
+- The top fails sign-off (signoff/pending): a clock gate cloned without its clock pin by the
+  repair stage unclocked 21 host pipeline registers (gatesim, equiv, rtl, structure, crossings,
+  constrained, power and ir all follow from it, and scan chain 19 does not shift); setup -429 ps
+  and hold -13 ps in func mode; the reset ports are timed as data in shift mode; port register
+  skew 182 ps; two shorts into the partitions and two M4 markers; the partition LEF that the top
+  was built with is its placement abstract.
+- The partition fails sign-off on slack (setup -736 ps), clocks (one pin at 87 ps, one port
+  register 58 ps off), electrical (1,146 slew pins), routing (one violation), ir, coverage and
+  mutants. No repair has yet run on routed parasitics; an ECO script exists and was tried
+  (runs/second_pass.rst), but its route did not finish in the trial.
+- The own flat timing, clock skew and clock slew checks stop on the top's sign-off parasitics:
+  standalone sta leaves most drivers unannotated when it reads that SPEF, whose flat names hold
+  slashes under a '|' divider. They fail, as they must, and give no figure.
+- Top timing after placement misses the trial goal (-106.2 ps at ed7e704; -82.0 ps in a trial
+  with 80 um repeaters, which the flow now uses at the top): an east bank's bits cross the spine
+  to the readers' merge and back east to the port (runs/second_pass.rst, runs/top_timing.rst).
 - The mutant checks miss their bars (signoff/pending, runs/mutants.rst).
-- The top's own cells are twice the estimate (33,560 against about 16,000), mostly the readers'
-  copies of the broadcast and table word that closed their timing.
+- The top's own cells are twice the estimate (33,594 synthesized against about 16,000), mostly
+  the readers' copies of the broadcast and table word that closed their timing.
 - ECO, hand-off views and release.
 
 ## Use

@@ -21,11 +21,13 @@ set north_strip 16.0
 # The partition's pins are on M5, whose vertical tracks repeat every 0.048 um
 # from the same offset in both levels. Each partition's origin therefore lies
 # on a multiple of that pitch, or the top's router finds every pin of the
-# partition off its grid. The channel is widened from 12 um to the next such
-# multiple.
+# partition off its grid. The channel, at most 12 um wide by the
+# specification, narrows to the next such multiple below (11.976 um). The
+# first fix widened it to 12.024 um, which the partition floorplan check
+# failed.
 set pin_pitch 0.048
 set west_x [expr {$margin + $west_column}]
-set channel [expr {ceil(($west_x + $bank_width + 12.0) / $pin_pitch - 1e-6) * $pin_pitch
+set channel [expr {floor(($west_x + $bank_width + 12.0) / $pin_pitch + 1e-6) * $pin_pitch
   - $west_x - $bank_width}]
 
 set core_width [expr {$west_column + 2 * $bank_width + $channel + $east_column}]

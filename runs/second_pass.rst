@@ -249,3 +249,35 @@ The worst setup path now starts at one reader's request queue and ends at
 another's candidate address, through the macro address logic; the worst
 slews are on the read pair select nets (949 ps). Neither has had a repair on
 routed wires.
+
+Own checks on the sign-off outputs
+----------------------------------
+
+``make checks`` on the two sign-off runs that were consistent with each
+other: the top of 251dadc and the partition of the first pass (3ecdf7b), whose
+layout the top holds::
+
+    FAIL flat timing in func SS, func FF, shift SS, shift FF
+    FAIL core_clk skew in func SS, func TT, func FF
+    FAIL clock slew in func SS, func TT, func FF, shift SS, shift TT, shift FF
+    PASS Vt mix at each level and flat
+    FAIL channel between u_bank0 and u_bank1 is 12.024 um, over 12.0 um
+    FAIL channel between u_bank2 and u_bank3 is 12.024 um, over 12.0 um
+
+The three timing checks stop before timing anything::
+
+    Error: flat_timing.tcl, 20 22041 loaded drivers have no parasitics, first u_apb\/_472_/Y
+
+The top's sign-off SPEF uses ``*DIVIDER |`` with flat names that hold
+slashes (``u_apb/_472_``). A trial in standalone sta read it onto the linked
+netlists with either divider and left 94,807 drivers unannotated with ``|``
+(its pin references were looked up as instances, ``...$_DFF_P_:SE not
+found``) and 85,459 with ``/``. The checks fail, as they must when they cannot
+time, and give no figure; their reading of the sign-off SPEF is open.
+
+Vt mix: SLVT 6.66% of the top's 42,789 cells, 2.04% of each partition's
+20,834, 3.61% of 126,125 flat (limit 35%).
+
+The channel between the partition columns was 12.024 um, from the pin grid
+fix of ed7e704, against 12 um at most; the floorplan now narrows it to
+11.976 um, which keeps the pitch (c2ad9ce).

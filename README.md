@@ -95,7 +95,10 @@ Open:
   (runs/second_pass.rst), but its route did not finish in the trial.
 - The own flat timing, clock skew and clock slew checks stop on the top's sign-off parasitics:
   standalone sta leaves most drivers unannotated when it reads that SPEF, whose flat names hold
-  slashes under a '|' divider. They fail, as they must, and give no figure.
+  slashes under a '|' divider. They fail, as they must, and give no figure. The Vt mix check
+  passes (SLVT 6.66% of the top's cells, 3.61% flat). The partition floorplan check failed the
+  12.024 um channel of the top's run; the floorplan now keeps it at 11.976 um (c2ad9ce), not yet
+  rebuilt (runs/second_pass.rst).
 - Top timing after placement misses the trial goal (-106.2 ps at ed7e704; -82.0 ps in a trial
   with 80 um repeaters, which the flow now uses at the top): an east bank's bits cross the spine
   to the readers' merge and back east to the port (runs/second_pass.rst, runs/top_timing.rst).

@@ -281,3 +281,30 @@ Vt mix: SLVT 6.66% of the top's 42,789 cells, 2.04% of each partition's
 The channel between the partition columns was 12.024 um, from the pin grid
 fix of ed7e704, against 12 um at most; the floorplan now narrows it to
 11.976 um, which keeps the pitch (c2ad9ce).
+
+Rebuild on the frozen RTL (placement)
+-------------------------------------
+
+``make top-place-func`` then ``make top-finish`` from synthesis on c2ad9ce
+(RTL e3fbf92, repeaters at the top only, no gate cloning, channel 11.976 um).
+``make bank-place-func``::
+
+    worst slack max -32.0
+    tns max -415.3
+    failing endpoints 20
+
+with 20,714 cells placed. ``make top-place-func``::
+
+    worst slack max -410.2
+    tns max -106501.4
+    failing endpoints 933
+
+with 54,422 cells (16,082 of them repair buffers). The worst path starts at
+``u_bank1/rt_data[112]`` 257.5 ps after the clock, where the placement of
+ed7e704 started its worst path at -7.5 ps: the partition's placement view of
+c2ad9ce gives that pin a clock-to-output of 288 ps at its smallest load. Why
+the view changed with the clock gates per 16 bits is not yet traced. The path
+then crosses the top as before; one BUFx10 drives 52 fF to a buffer 277 ps
+away, a wire that runs over a partition, where no row can take a repeater.
+The partition's tree, global route and detailed route followed; the run was
+stopped at the session's end, so no later figure of it is recorded.

@@ -302,8 +302,15 @@ with 20,714 cells placed. ``make top-place-func``::
 with 54,422 cells (16,082 of them repair buffers). The worst path starts at
 ``u_bank1/rt_data[112]`` 257.5 ps after the clock, where the placement of
 ed7e704 started its worst path at -7.5 ps: the partition's placement view of
-c2ad9ce gives that pin a clock-to-output of 288 ps at its smallest load. Why
-the view changed with the clock gates per 16 bits is not yet traced. The path
+c2ad9ce gives that pin a clock-to-output of 288 ps at its smallest load. A
+timing run on the partition's stitched database of c2ad9ce, with the view's
+constraints, puts 298.4 ps on that output: the front copy's select register,
+two buffers, the head's two-way select and the output buffer, 3.8 ps inside
+the partition's own output budget. That is the path the RTL intends, so the
+view of ed7e704's top placement, which started the same kind of path at
+-7.5 ps, is the one in doubt: why it did is not yet traced, and the top's
+placed figure of ed7e704 (-106.2 ps) may be optimistic by up to that
+difference. The path
 then crosses the top as before; one BUFx10 drives 52 fF to a buffer 277 ps
 away, a wire that runs over a partition, where no row can take a repeater.
 The partition's tree, global route and detailed route followed; the run was

@@ -54,7 +54,8 @@ views and is an estimate.
 | partition IR drop | 0.5% | 0.57% VDD, 0.82% VSS | partition sign-off (1dd8026) |
 | partition DRC (layout deck) | clean | clean | partition sign-off (1dd8026) |
 | partition power | -- | 56.8 mW | partition sign-off (1dd8026) |
-| top setup slack after placement, SS, func | no worse than -44 ps | -106.2 ps (-52.7 ps at 957d05b); -82.0 ps in a trial with 80 um repeaters | top placement (ed7e704), timed in func mode |
+| partition setup slack after placement, SS, func | no worse than -44 ps | -32.0 ps | make bank-place-func (c2ad9ce) |
+| top setup slack after placement, SS, func | no worse than -44 ps | -410.2 ps; -106.2 ps at ed7e704 on a partition view whose rt_data launch (-7.5 ps) is in doubt | make top-place-func (c2ad9ce); top placement (ed7e704) |
 | top global route | no overflow | 0 after 3 extra rounds | make top-grt (251dadc) |
 | top detailed route | no violation | 0 after 8 passes | make top-route (251dadc) |
 | top setup and hold, signed off, SS/FF, func | 0 ps | setup -429 ps, hold -13 ps | top sign-off (251dadc) |
@@ -99,9 +100,12 @@ Open:
   passes (SLVT 6.66% of the top's cells, 3.61% flat). The partition floorplan check failed the
   12.024 um channel of the top's run; the floorplan now keeps it at 11.976 um (c2ad9ce), not yet
   rebuilt (runs/second_pass.rst).
-- Top timing after placement misses the trial goal (-106.2 ps at ed7e704; -82.0 ps in a trial
-  with 80 um repeaters, which the flow now uses at the top): an east bank's bits cross the spine
-  to the readers' merge and back east to the port (runs/second_pass.rst, runs/top_timing.rst).
+- Top timing after placement misses the trial goal: -410.2 ps at c2ad9ce, on the frozen RTL, with
+  the partitions' return data leaving 258 ps after the clock through the head's select, as the
+  partition's view now says; the earlier -106.2 ps (ed7e704) rests on a view that gave the same
+  pins -7.5 ps, not yet explained. Long wires cross the partitions, where no row takes a repeater,
+  and an east bank's bits cross the spine to the readers' merge and back east to the port
+  (runs/second_pass.rst, runs/top_timing.rst).
 - The mutant checks miss their bars (signoff/pending, runs/mutants.rst).
 - The top's own cells are twice the estimate (33,594 synthesized against about 16,000), mostly
   the readers' copies of the broadcast and table word that closed their timing.

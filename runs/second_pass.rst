@@ -313,5 +313,10 @@ placed figure of ed7e704 (-106.2 ps) may be optimistic by up to that
 difference. The path
 then crosses the top as before; one BUFx10 drives 52 fF to a buffer 277 ps
 away, a wire that runs over a partition, where no row can take a repeater.
-The partition's tree, global route and detailed route followed; the run was
-stopped at the session's end, so no later figure of it is recorded.
+The partition's tree and global route then repeated the figures of the
+trial on 1dd8026 exactly (tree -48.4 / +7.5 ps, global route -637.1 / -104.8
+ps, 474,213 um of wire after 18 extra rounds): the flow's changes since then
+do not touch the partition's result, so its sign-off run of 1dd8026 stands
+for the partition of c2ad9ce through global route. Its detailed route was
+running at the session's end and was stopped, so no later figure of the
+rebuild is recorded.

@@ -144,11 +144,13 @@ always @(posedge core_clk) begin
     word_b <= next_word;
 end
 
-// Each 32-bit quarter of rt_data leaves under its own pin channel, so the
-// select is kept as four copies, one beside each quarter's multiplexers.
-genvar quarter;
+// The select is kept as one copy for each byte of rt_data, beside that byte's
+// multiplexers, so that no buffer tree stands between the copy and the pins.
+// With one copy for each 32-bit quarter, the tree took 100 ps of the 300 ps
+// from the clock to the pins.
+genvar lane;
 generate
-  for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : front_copy
+  for (lane = 0; lane < 16; lane = lane + 1) begin : front_copy
     reg select;
 
     (* keep *) always @(posedge core_clk) begin
@@ -158,7 +160,7 @@ generate
         select <= next_front;
     end
 
-    assign rt_data[32*quarter +: 32] = select ? word_b[32*quarter +: 32] : word_a[32*quarter +: 32];
+    assign rt_data[8*lane +: 8] = select ? word_b[8*lane +: 8] : word_a[8*lane +: 8];
   end
 endgenerate
 

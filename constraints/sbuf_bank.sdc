@@ -62,11 +62,13 @@ set_load 10 [all_outputs]
 #   ports               delay     top path                             partition path
 #   wr_*, rq_*, rst_n   in 550    spine register to the pin            pin to input register
 #   rt_valid, rt_data,  out 560   pin to bank select, aligner, east    head register to the pin
-#   rt_pop              in 700    rt_valid to reader pop and back      pop to the head's select
+#   rt_pop              in 620    rt_valid to reader pop and back      pop to the head's selects
 #
-# That leaves the partition 312 ps for its inputs, 302 ps for the return heads and 162 ps
-# for a pop, after the setup uncertainty. A pop reaches only the head's select and valid
-# flags, because the head is two registers taken in turn.
+# That leaves the partition 312 ps for its inputs, 302 ps for the return heads and 242 ps
+# for a pop, after the setup uncertainty. A pop reaches only the head's selects and valid
+# flags, because the head is two registers taken in turn, but the 16 select copies spread
+# along the whole band, up to 115 um from the pop pins. The top reads this level's own pop
+# path from the view, so the loop through both levels is timed whole there.
 if {$constraint_mode eq "shift"} {
   # Every port has 3 ns at 100 MHz
   set registered_in 3000
@@ -77,7 +79,7 @@ if {$constraint_mode eq "shift"} {
   # Scan ports take 30% of the period
   set registered_in 550
   set return_out 560
-  set pop_in 700
+  set pop_in 620
   set test_in 266.7
 }
 source /opt/signoff/sdc.tcl

@@ -172,11 +172,20 @@ place_edge_pins $host_in left [expr {$spine_middle - [llength $host_in] * 0.288 
 set apb_pins [port_names {apb_clk apb_rst_n apb_*}]
 place_edge_pins $apb_pins top [expr {$core_left + 40.0}] 0.48
 
-set y [expr {$core_bottom + 5.0}]
+# The readers' pins stand on every third M4 track at the spine's east end, so
+# that their paths run along the spine. Lower down the edge, the beats took
+# the straight line over the south-east partition, where no repeater stands.
+set reader_pitch 0.144
+set reader_gap 1.0
+set reader_span [expr {3 * $reader_gap}]
+for {set reader 0} {$reader < 4} {incr reader} {
+  set reader_span [expr {$reader_span + [llength [port_names "rd${reader}_*"]] * $reader_pitch}]
+}
+set y [expr {$spine_middle - $reader_span / 2}]
 for {set reader 0} {$reader < 4} {incr reader} {
   set reader_pins [port_names "rd${reader}_*"]
-  place_edge_pins $reader_pins right $y 0.336
-  set y [expr {$y + [llength $reader_pins] * 0.336 + 2.0}]
+  place_edge_pins $reader_pins right $y $reader_pitch
+  set y [expr {$y + [llength $reader_pins] * $reader_pitch + $reader_gap}]
 }
 set host_out [port_names {host_out_*}]
 place_edge_pins $host_out right [expr {$core_top - 5.0 - [llength $host_out] * 0.288}] 0.288

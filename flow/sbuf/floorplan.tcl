@@ -194,8 +194,8 @@ place_edge_pins $host_out right [expr {$core_top - 5.0 - [llength $host_out] * 0
 # Every register that captures an input pin or drives an output pin stands
 # beside its pin: in the pin's row on the west and east edges, under the pin
 # on the north edge. This holds the sample and host bus input registers in the
-# west column, the readers' command, output and skid registers in the east
-# column and the APB read registers in the north strip. The placer then pulls
+# west column, the readers' command registers in the east column and the APB
+# read registers in the north strip. The placer then pulls
 # the logic around them into place. The registers are placed with room for
 # the wider scan flops that replace them.
 set scan_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]
@@ -267,8 +267,6 @@ set beside_pins {
   {^host_in_data(\[\d+\])$}        {u_host_pipe/first_data\1}
   {^host_in_valid$}                {u_host_pipe/first_valid}
   {^host_out_ready$}               {u_host_pipe/ready_east}
-  {^rd(\d)_data(\[\d+\])$}         {u_reader\1.u_port.data\2 u_reader\1.u_port.spare_data\2}
-  {^rd(\d)_data_(\w+?)(\[\d+\])?$} {u_reader\1.u_port.data_\2\3 u_reader\1.u_port.spare_\2\3}
   {^rd(\d)_cmd_(tag|offset|length)(\[\d+\])$} {u_reader\1.u_port.command_\2\3}
   {^rd(\d)_cmd_ready$}             {u_reader\1.u_port.cmd_ready}
   {^apb_rdata(\[\d+\])$}           {u_apb/rdata_q\1}
@@ -312,6 +310,58 @@ foreach {pattern names} $beside_pins {
     error "no register placed for pins $pattern"
   }
   puts "registers beside pins $pattern: [dict get $placed $pattern]"
+}
+
+# ALIGNER SELECTS
+# Window bytes 0 to 3 and 8 to 11 come from return quarters 0 and 2, whose
+# pins centre about 32 um west of the channel, and the other bytes from
+# quarters 1 and 3, about 32 um east of it. Each reader's select copies stand
+# at those two places, in the spine lane of its pins, so that the placer keeps
+# the bank selects and the aligner in the middle of the spine.
+set lane_height [expr {$spine / 4}]
+for {set reader 0} {$reader < 4} {incr reader} {
+  set lane_y [expr {$spine_bottom + ($reader + 0.5) * $lane_height - 1.0}]
+  for {set copy 0} {$copy < 8} {incr copy} {
+    set east [expr {($copy / 2) % 2}]
+    set x [expr {$channel_middle + ($east ? 32.0 : -32.0) - 3.0}]
+    set y [expr {$lane_y + (($copy / 4) * 2 + ($copy % 2)) * 0.54}]
+    foreach half {low high} {
+      for {set bit 0} {$bit < 4} {incr bit} {
+        set name "u_reader$reader.u_order.select\[$copy\].$half\[$bit\]"
+        place_register [dict get $registers $name] $x [expr {$half eq "low" ? $y : $y + 0.27}] 1
+      }
+    }
+  }
+}
+
+# READER OUTPUT REGISTERS
+# A beat leaves the aligner late in its cycle, while the output registers have
+# 507 ps to their pins (417 ps at the revised budget) and data_ready reaches
+# them at 355 ps. They stand 140 um west of the east column, in their reader's
+# lane, which shares the 300 um from the aligner to the pins among those paths.
+set output_x [expr {$east_column_x - 140.0}]
+for {set reader 0} {$reader < 4} {incr reader} {
+  set lane_y [expr {$spine_bottom + $reader * $lane_height + 2.0}]
+  set names {}
+  for {set bit 0} {$bit < 64} {incr bit} {
+    lappend names "u_reader$reader.u_port.data\[$bit\]" "u_reader$reader.u_port.spare_data\[$bit\]"
+  }
+  foreach register [dict keys $registers "u_reader$reader.u_port.data_*"] {
+    lappend names $register
+  }
+  foreach register [dict keys $registers "u_reader$reader.u_port.spare_*"] {
+    if {![string match "*spare_data*" $register]} {
+      lappend names $register
+    }
+  }
+  set index 0
+  foreach name $names {
+    set x [expr {$output_x + ($index % 16) * $register_pitch}]
+    set y [expr {$lane_y + ($index / 16) * 0.54}]
+    place_register [dict get $registers $name] $x $y 1
+    incr index
+  }
+  puts "reader $reader output registers: $index"
 }
 
 # HOST BUS SECOND STAGE

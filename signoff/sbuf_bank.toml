@@ -40,7 +40,7 @@ output_ns = [0.0, 0.56]
 [[timing.port]]
 name = ["rt_pop*"]
 modes = ["func"]
-input_ns = [0.0, 0.70]
+input_ns = [0.0, 0.62]
 
 [[timing.port]]
 name = ["*"]

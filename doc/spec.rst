@@ -182,10 +182,10 @@ the global order by popping banks in the order it issued to them, so the
 current word is the head of bank ``w mod 4`` and the next word the head of bank
 ``(w+1) mod 4``. The aligner beside each reader's bank select takes 8 samples
 at any offset from those two words. Only the aligned 64-bit beat with its
-count, last and error bits travels to the east column, where a two-entry output
-buffer and the output register drive the pins. The buffer's two valid flops
-are kept a second time beside the pop logic, so ``rdN_data_ready`` crosses
-the spine straight into a register and reaches the pop logic only from there.
+count, last and error bits travels east, to a two-entry output buffer whose
+output register drives the pins. The buffer's two valid flops are kept a
+second time beside the pop logic, so ``rdN_data_ready`` crosses the spine
+straight into a register and reaches the pop logic only from there.
 
 The beat leaves the middle of the spine late in its cycle, so the aligner is
 driven from registers of its own. Each bank select bit has eight copies, one
@@ -228,8 +228,10 @@ queue entries are 128-bit registers behind clock gates, one gate for each 16
 bits of an entry, so that each gate's clock net stays among its own flops
 along the logic band. The head of each queue
 is two 128-bit registers with enables, taken in turn: ``rt_data`` comes from the
-front one, and a pop only moves the front to the other register. The reader's
-pop reaches the partition late in the cycle, so it must not load a whole word.
+front one, through a select kept as one copy for each byte beside that
+byte's multiplexers, and a pop only moves the front to the other register.
+The reader's pop reaches the partition late in the cycle, so it must not load
+a whole word.
 A popped register is refilled one cycle later, while the other one is at the
 pins.
 
@@ -521,8 +523,9 @@ The core_clk tree enters at the west edge of the spine. Each partition has its
 own tree, and the top drives the clock pin of each partition early by its
 insertion delay, so that flat arrivals at partition and top registers agree
 within the skew target. The macros of the top hang on the register tree. Port
-registers sit in the west column, east column and north strip on short leaf
-nets, because they must arrive within 44 ps (5% of the period) of the mean.
+registers sit in the west column, east column, north strip and reader lanes
+on short leaf nets, because they must arrive within 44 ps (5% of the period)
+of the mean.
 
 
 Resets
@@ -746,7 +749,7 @@ Requests (valid 4, address 44, first 4), 2 x 52                104              
 Write bus (data 128, address 11, valid 4)                      143              143
 Host bus (256 data, valid, ready)                              258              258
 FIFO read side to the descriptor manager                       139
-Reader beats to the east column, 4 x 71, and ready, 4 x 1                       288
+Reader beats to the output registers, 4 x 71, ready, 4 x 1                      288
 Reader commands from the east column, 4 x 34, ready, 4 x 1                      140
 **Total**                                                      **1,684 (76%)**  **1,973 (89%)**
 =============================================================  ===============  ===============
@@ -766,8 +769,18 @@ Columns and strip
 
 - **West column.** Sample input registers, the host bus first stage within 40
   um of its pins, clock and reset entry, scan ports.
-- **East column.** The command register of each reader, two-entry output
-  buffer, output register and ready handling within 60 um of the pins.
+- **East column.** The command register of each reader. The readers' pins
+  stand on the east end of the spine, every third M4 track, so that their
+  paths run along the spine and not over the south-east partition, where no
+  repeater can stand.
+- **Reader lanes.** Each reader has a lane of a quarter of the spine's height,
+  in the order of its pins. Its aligner select copies stand 32 um west and
+  east of the channel, beside the pins of the return quarters that they
+  select, and hold the bank select and the aligner in the middle. Its output
+  buffer and output register stand 140 um west of the east column. That
+  shares the 300 um from the aligner to the pins among the return path, the
+  output path (507 ps, 417 ps at the revised budget) and the ``data_ready``
+  path (from 355 ps).
 - **North strip.** The APB slave under its pins in the west half. In the east
   half, the host bus second stage, placed along the strip on core_clk leaves
   there, with about 15% of the strip left free. The host bus climbs the east
@@ -830,7 +843,8 @@ The macro figures rest on the typical-only fakeram views and are estimates.
 - **Bank read.** Macro clock to output (218 ps typical, about 240 ps with the
   10% derate), 8:1 multiplexer across the macro row, queue entry.
 - **Return.** Queue head, spine to the middle, bank select, aligner, spine
-  to the east column, output buffer, in one cycle over about 540 um.
+  east to the output buffer, in one cycle over about 400 um. The last 140 um
+  to the pins belong to the output path.
 - **Host bus.** First to second stage, about 700 um along the spine and up
   the east column, with repeaters in the spine.
 
@@ -878,7 +892,9 @@ Reader outputs   355        445            417
 
 The base closes at the base budgets and is built to meet the revised ones
 with some margin. This is why the host bus first stage sits within 40 um of
-its pins and the reader port registers within 60 um of theirs. The host bus
+its pins and the reader output registers 140 um from theirs, which left the
+output paths 146 ps at the base budget after placement, 56 ps more than the
+revision takes. The host bus
 second stage already sits in the north-east strip, so the revision moves its
 258 registers a short way to the new pins, onto existing leaf nets, and adds
 repeaters on the first-to-second-stage paths. Those moved paths are expected

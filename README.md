@@ -13,19 +13,23 @@ on the RTL of e3fbf92, reads SIGNOFF FAIL with 19 checks passed and seven open. 
 built by the flow of ed7e704 with the global route setting of 251dadc on the RTL of b8eb6ff and the
 partition of the first pass (409415b), reads SIGNOFF FAIL with 13 checks passed: its repair stage
 cloned a clock gate without its clock pin, which left 21 host pipeline registers unclocked and
-fails the gate-level, equivalence and power checks. The flow no longer clones (18dd3c5); the top
-has not been rebuilt since, and no level has been built by the flow as it now stands.
+fails the gate-level, equivalence and power checks. The flow no longer clones (18dd3c5). At
+8b52655 both levels meet the placement goal of no worse than -44 ps of setup at SS (partition
+-18.5 ps, top +0.1 ps, runs/return_path.rst); no level has been built past placement by the flow
+as it now stands.
 
-**RTL freeze** is declared at e3fbf92, the last RTL change that these runs called for (one clock
-gate per 16 bits of each return queue slot). Later RTL changes need a reason from a report, a
-review or a failing test, named in their commit.
+**RTL freeze** is declared at 446da42, the last RTL change that these runs called for (one select
+copy per byte of each return queue head, for the top's return path). Later RTL changes need a
+reason from a report, a review or a failing test, named in their commit.
 Each figure below names the commit of the run that made it.
 
 ![Routed top level, cell density](runs/sbuf_final.png)
 
-The picture is the routed top (`make top-final-picture`, reduced to 64 colours): four partitions
-around the spine, the readers' logic dense east of the spine's middle, and the port columns at the
-west and east edges. The routed partition of the first pass is `runs/sbuf_bank_final.png`.
+The picture is the routed top of 251dadc (`make top-final-picture`, reduced to 64 colours): four
+partitions around the spine, the readers' logic dense east of the spine's middle, and the port
+columns at the west and east edges. The routed partition of the first pass is
+`runs/sbuf_bank_final.png`. The placements of 8b52655, with the readers' lanes, are
+`runs/sbuf_place.png` and `runs/sbuf_bank_place.png`.
 
 ## Targets and results
 
@@ -34,17 +38,17 @@ views and is an estimate.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| reader rate, workload (four readers, whole sectors, writer at 600 MHz) | 8.0 samples per cycle | 8.0 | make bench (e3fbf92); top sign-off (251dadc) |
-| command to first beat | at most 10 cycles | 10 at most | make bench (e3fbf92); top sign-off (251dadc) |
-| bench runs on the RTL | all pass | 12 of 12 (17 of 17 items) | make bench (e3fbf92) |
-| line and branch coverage, whole block | 90% each | 98.8% and 98.4% | top sign-off (251dadc); make coverage passes in the CI trial (18dd3c5) |
+| reader rate, workload (four readers, whole sectors, writer at 600 MHz) | 8.0 samples per cycle | 8.0 | make coverage (0941df1); top sign-off (251dadc) |
+| command to first beat | at most 10 cycles | 10 at most | make coverage (0941df1); top sign-off (251dadc) |
+| bench runs on the RTL | all pass | 12 of 12 (17 of 17 items) | make coverage (0941df1) |
+| line and branch coverage, whole block | 90% each | 98.8% and 98.4% | make coverage (0941df1); top sign-off (251dadc) |
 | branch coverage, partition's own modules | 90% | 89.2% (66 of 74) | partition sign-off (1dd8026) |
 | mutants caught, whole block | 26 of 30, 14 of 20 in control | 25 of 30, 14 of 20 | top sign-off (251dadc) |
 | mutants caught, partition's own draw | 26 of 30, 14 of 20 in control | 20 of 30, 13 of 20 | partition sign-off (1dd8026) |
-| no control output unknown after any reset | none | none of 4,619 samples | make four-state (e3fbf92) |
+| no control output unknown after any reset | none | none of 4,619 samples | make four-state (0941df1) |
 | scan shift through every chain | all chains | partition 4 of 4 on its final netlist (409415b); top 21 of 22 on its final netlist, chain 19 unknown behind the cloned clock gate | make scan-shift-bank (8ad1ccc), make scan-shift-top (251dadc) |
-| partition size, synthesized and placed | about 21,000 cells | 17,893 synthesized at `RETURN_DEPTH` 6 | partition sign-off (1dd8026) |
-| top's own cells, synthesized and placed | about 16,000 (placed about 23,000) | 33,560 and 47,311 | make top-place (743d622) |
+| partition size, synthesized and placed | about 21,000 cells | 17,957 and 20,772 at `RETURN_DEPTH` 6 (placed with 2,186 taps) | make bank-place (8b52655) |
+| top's own cells, synthesized and placed | about 16,000 (placed about 23,000) | 33,594 synthesized; 52,610 placed with the partitions, fakeregfiles and 7,457 taps | make top-place (8b52655) |
 | partition outline and utilization | 257 x 103 um, 53% | 255.96 x 111.78 um, 51.1% placed | make check-floorplan (fedc3cb) |
 | top outline | about 565 x 283 um, 2:1 | 566.14 x 301.86 um, 1.88:1 | top GDS (251dadc) |
 | partition global route | no overflow | 0 after 18 extra rounds | make bank-grt (1dd8026) |
@@ -54,8 +58,8 @@ views and is an estimate.
 | partition IR drop | 0.5% | 0.57% VDD, 0.82% VSS | partition sign-off (1dd8026) |
 | partition DRC (layout deck) | clean | clean | partition sign-off (1dd8026) |
 | partition power | -- | 56.8 mW | partition sign-off (1dd8026) |
-| partition setup slack after placement, SS, func | no worse than -44 ps | -32.0 ps | make bank-place-func (c2ad9ce) |
-| top setup slack after placement, SS, func | no worse than -44 ps | -410.2 ps; -106.2 ps at ed7e704 on a partition view whose rt_data launch (-7.5 ps) is in doubt | make top-place-func (c2ad9ce); top placement (ed7e704) |
+| partition setup slack after placement, SS, func | no worse than -44 ps | -18.5 ps (22 endpoints, all on the pop) | make bank-place-func (8b52655) |
+| top setup slack after placement, SS, func | no worse than -44 ps | +0.1 ps, no failing endpoint | make top-place-func (8b52655) |
 | top global route | no overflow | 0 after 3 extra rounds | make top-grt (251dadc) |
 | top detailed route | no violation | 0 after 8 passes | make top-route (251dadc) |
 | top setup and hold, signed off, SS/FF, func | 0 ps | setup -429 ps, hold -13 ps | top sign-off (251dadc) |
@@ -67,7 +71,7 @@ views and is an estimate.
 
 Closed:
 - The specification, interface, design review and protocol models (doc/).
-- Full RTL of both levels, frozen at e3fbf92, and a self-checking bench of twelve runs that
+- Full RTL of both levels, frozen at 446da42, and a self-checking bench of twelve runs that
   passes, with coverage in CI and a four-state reset run.
 - Both levels through synthesis, floorplan, power grid, scan flop replacement, global placement,
   scan stitching by location, clock trees (which regroup each scan chain by clock leaf), global
@@ -80,10 +84,11 @@ Closed:
   run; each own check has been seen to fail on a bad input (doc/integration.rst).
 
 Open:
-- No level has been built by the flow as it now stands: the top's recorded run predates the
-  partition's new clock gates, the end of gate cloning and the top's new tree settings, and the
-  partition's recorded run predates the end of gate cloning. The next full build is the first
-  of both levels together on the frozen RTL.
+- No level has been built past placement by the flow as it now stands: the top's recorded run
+  predates the partition's new clock gates, the end of gate cloning, the top's new tree settings
+  and the return path changes of 446da42 to 8b52655, and the partition's recorded run predates
+  the end of gate cloning and the head's byte select copies. The next full build is the first of
+  both levels together on the frozen RTL.
 - The top fails sign-off (signoff/pending): a clock gate cloned without its clock pin by the
   repair stage unclocked 21 host pipeline registers (gatesim, equiv, rtl, structure, crossings,
   constrained, power and ir all follow from it, and scan chain 19 does not shift); setup -429 ps
@@ -100,12 +105,12 @@ Open:
   passes (SLVT 6.66% of the top's cells, 3.61% flat). The partition floorplan check failed the
   12.024 um channel of the top's run; the floorplan now keeps it at 11.976 um (c2ad9ce), not yet
   rebuilt (runs/second_pass.rst).
-- Top timing after placement misses the trial goal: -410.2 ps at c2ad9ce, on the frozen RTL, with
-  the partitions' return data leaving 258 ps after the clock through the head's select, as the
-  partition's view now says; the earlier -106.2 ps (ed7e704) rests on a view that gave the same
-  pins -7.5 ps, not yet explained. Long wires cross the partitions, where no row takes a repeater,
-  and an east bank's bits cross the spine to the readers' merge and back east to the port
-  (runs/second_pass.rst, runs/top_timing.rst).
+- Placement timing is met at 8b52655 (top +0.1 ps, partition -18.5 ps), but every interface group
+  of the top stands within a few ps of 0, since repair stops there, and the changes that got it
+  there (reader pins on the spine, a select copy per byte of the heads, a pop budget of 620 ps,
+  the readers' aligner selects and output registers placed in lanes of the spine) have not yet
+  been through the clock tree, routing or sign-off (runs/return_path.rst). Why the view behind
+  the earlier -106.2 ps (ed7e704) gave rt_data -7.5 ps is still not traced.
 - The mutant checks miss their bars (signoff/pending, runs/mutants.rst).
 - The top's own cells are twice the estimate (33,594 synthesized against about 16,000), mostly
   the readers' copies of the broadcast and table word that closed their timing.

@@ -132,8 +132,10 @@ if {[llength $partitions] != 4} {
 }
 
 # PARASITICS
-# A SPEF of a flat layout may use another divider, because its names hold
-# slashes. Each file is read with its own.
+# A SPEF of a flat layout uses another divider, because its names hold
+# slashes. OpenSTA keeps such a slash escaped in the name that it reads from
+# the netlist, so a copy of the file with every slash escaped and the usual
+# divider is read instead.
 proc read_parasitics {file args} {
   set divider /
   set spef [open $file]
@@ -146,9 +148,14 @@ proc read_parasitics {file args} {
     }
   }
   close $spef
-  sta::set_path_divider $divider
-  read_spef {*}$args $file
-  sta::set_path_divider /
+  if {$divider eq "/"} {
+    read_spef {*}$args $file
+    return
+  }
+  set copy [file join $::report_dir parasitics_[pid].spef]
+  exec sed -e {s#/#\\/#g} -e {s#^\*DIVIDER .*#*DIVIDER /#} $file > $copy
+  read_spef {*}$args $copy
+  file delete $copy
 }
 
 read_parasitics [parasitics_file $top_parasitics $corner]

@@ -125,10 +125,11 @@ of the band::
                                                  839.1   slack -18.5 (VIOLATED)
 
 A trial global route of the placed top (``make top-route-estimate``, ten
-rounds) left no overflow with 10% of each layer kept back, as the flow's
-global route stage keeps (1,130 mm of wire, 13.0% of the tracks), and 903
-with the placer's 25% (M2 172, M4 333, M6 338), all between x = 240 and
-320 um, in the middle of the spine where the readers' lanes meet the table.
+rounds) left 903 overflow with the placer's 25% of each layer kept back
+(M2 172, M4 333, M6 338), all between x = 240 and 320 um, in the middle of
+the spine where the readers' lanes meet the table. With 10%, as the flow's
+global route stage keeps (``TOP_ROUTING_ADJUSTMENT=0.10`` on the command
+line), it left none (1,130 mm of wire, 13.0% of the tracks).
 
 The layout pictures of both placements are ``sbuf_place.png`` and
 ``sbuf_bank_place.png`` (``make top-picture``, ``make bank-picture``, cell

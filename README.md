@@ -99,12 +99,13 @@ Open:
   register 58 ps off), electrical (1,146 slew pins), routing (one violation), ir, coverage and
   mutants. No repair has yet run on routed parasitics; an ECO script exists and was tried
   (runs/second_pass.rst), but its route did not finish in the trial.
-- The own flat timing, clock skew and clock slew checks stop on the top's sign-off parasitics:
-  standalone sta leaves most drivers unannotated when it reads that SPEF, whose flat names hold
-  slashes under a '|' divider. They fail, as they must, and give no figure. The Vt mix check
-  passes (SLVT 6.66% of the top's cells, 3.61% flat). The partition floorplan check failed the
-  12.024 um channel of the top's run; the floorplan now keeps it at 11.976 um (c2ad9ce), not yet
-  rebuilt (runs/second_pass.rst).
+- The own checks (`make checks`, at 8e63351) on the sign-off outputs of the top of 251dadc, which
+  holds the partition of 409415b: flat timing reads func setup -792.4 ps at SS and hold -115.3 ps
+  at FF, with the 21 unclocked host pipeline registers; flat core_clk skew is 574.6 ps at SS
+  (limit 100 ps); 3,063 clock pins are over the 60 ps slew limit at SS, worst 515.7 ps in the
+  partition of the first pass; the Vt mix passes; the partition floorplan check fails that
+  layout's 12.024 um channel, which the floorplan now keeps at 11.976 um. Before 8e63351 the first
+  three stopped on the flat SPEF's names and gave no figure.
 - Placement timing is met at 8b52655 (top +0.1 ps, partition -18.5 ps), but every interface group
   of the top stands within a few ps of 0, since repair stops there, and the changes that got it
   there (reader pins on the spine, a select copy per byte of the heads, a pop budget of 620 ps,

@@ -11,55 +11,62 @@ Records: placement (``placement.rst``), floorplan check
 (``floorplan_check.rst``), mutants (``mutants.rst``), coverage
 (``coverage.rst``), the partition after placement (``sbuf_bank_route.rst``),
 the return queue head and macro clocks (``return_head.rst``), the top's
-placed timing (``top_timing.rst``), and the top's return path
-(``return_path.rst``).
+placed timing (``top_timing.rst``), the top's return path
+(``return_path.rst``), and the third build of both levels
+(``third_pass.rst``).
 
-=========  =========  ==================  ===========  =============  =====  =========  ===  ===========
-level      RTL        stage reached       WNS (ps)     TNS (ps)       hold   overflow   DRC  area (um2)
-=========  =========  ==================  ===========  =============  =====  =========  ===  ===========
-sbuf_bank  969c76b    global placement    -44.6        -3,285.2       --     --         --   13,129
-sbuf_bank  44ea414    trial global route  +54.8        0              --     36,890     --   13,719
-sbuf       44ea414    global placement    -303.8       -52,400        --     --         --   111,201
-sbuf_bank  d887851    trial global route  +54.3        0              --     7,096      --   13,826
-sbuf       d887851    trial global route  -212.0       -39,987.2      --     0          --   115,425
-sbuf       e414593    global placement    -240.9       -35,455.9      --     --         --   115,478
-sbuf_bank  d8b8628    trial global route  +52.9        0              --     403        --   13,824
-sbuf_bank  d8b8628    clock tree          -136.2       -794.9         -19    --         --   14,363
-sbuf       d8b8628    global placement    -170.0       -33,816.2      --     --         --   115,503
-sbuf_bank  379913e    clock tree          -131.0       --             --     --         --   --
-sbuf_bank  0e0b946    clock tree          -134.8       -61,750.9      -1.4   --         --   --
-sbuf_bank  98ad79c    global placement    -53.2        -12,680.4      --     --         --   13,927
-sbuf_bank  98ad79c    clock tree          -43.8        -9,397.8       -4.0   --         --   --
-sbuf       cbf0fd7    global placement    -111.7       -1,955.9       --     --         --   --
-sbuf_bank  dbef2af    global placement    -16.8        -945.0         --     --         --   14,320
-sbuf_bank  dbef2af    clock tree          -22.7        -2,743.2       -10.8  --         --   14,831
-sbuf_bank  dbef2af    global route        stopped      --             --     not clear  --   --
-sbuf       743d622    global placement    -59.2        -1,185.9       --     --         --   115,982
-sbuf       4b2237a    global placement    -107.7       -236.9         --     --         --   --
-sbuf_bank  9904193    clock tree          -21.3        -942.3         -11.9  5,828*     --   14,636
-sbuf_bank  acadcf5    clock tree          -77.7        -19,587.1      -6.5   66         --   --
-sbuf       957d05b    global placement    -52.7        -1,087.2       --     --         --   --
-sbuf_bank  81d3fbb    clock tree          +0.3         0              -23.2  0          --   14,703
-sbuf_bank  81d3fbb    global route        -597.9       -613,116.5     -118   0          --   14,703
-sbuf_bank  409415b    sign-off (SS)       -792.4       -888,100       -115   0          9    --
-sbuf       81d3fbb    global placement    -142.9       -12,274.8      --     --         --   --
-sbuf       409415b    clock tree          -618.8       -362,717.7     -497   --         --   --
-sbuf       409415b    repair              -412.1       -306,659.9     +10    --         --   --
-sbuf       409415b    global route        -606.9       -380,706.4     -72    0          --   --
-sbuf       ed7e704    global placement    -106.2       -8,716.0       --     --         --   120,490
-sbuf_bank  460f1d4    global route        stopped      --             --     4,891      --   --
-sbuf       ed7e704    repair              -399.7       -277,671.9     -15.6  --         --   --
-sbuf       251dadc    global route        -393.2       -302,452.3     -21.8  0          --   --
-sbuf_bank  e3fbf92    global route        stopped      --             --     2,508      --   --
-sbuf_bank  1dd8026    clock tree          -48.4        -740.4         +7.5   --         --   14,736
-sbuf_bank  1dd8026    global route        -637.1       -462,114.0     -105   0          --   14,736
-sbuf       251dadc    sign-off (SS)       -428.9       -327,400       -13    0          0    --
-sbuf_bank  1dd8026    sign-off (SS)       -735.9       -726,600       -109   0          1    --
-sbuf_bank  c2ad9ce    global placement    -32.0        -415.3         --     --         --   --
-sbuf       c2ad9ce    global placement    -410.2       -106,501.4     --     --         --   --
-sbuf_bank  8b52655    global placement    -18.5        -231.9         --     --         --   14,381
-sbuf       8b52655    global placement    +0.1         0              --     --         --   121,186
-=========  =========  ==================  ===========  =============  =====  =========  ===  ===========
+=========  =========  ==================  ===========  =============  ======  =========  ===  ===========
+level      RTL        stage reached       WNS (ps)     TNS (ps)       hold    overflow   DRC  area (um2)
+=========  =========  ==================  ===========  =============  ======  =========  ===  ===========
+sbuf_bank  969c76b    global placement    -44.6        -3,285.2       --      --         --   13,129
+sbuf_bank  44ea414    trial global route  +54.8        0              --      36,890     --   13,719
+sbuf       44ea414    global placement    -303.8       -52,400        --      --         --   111,201
+sbuf_bank  d887851    trial global route  +54.3        0              --      7,096      --   13,826
+sbuf       d887851    trial global route  -212.0       -39,987.2      --      0          --   115,425
+sbuf       e414593    global placement    -240.9       -35,455.9      --      --         --   115,478
+sbuf_bank  d8b8628    trial global route  +52.9        0              --      403        --   13,824
+sbuf_bank  d8b8628    clock tree          -136.2       -794.9         -19     --         --   14,363
+sbuf       d8b8628    global placement    -170.0       -33,816.2      --      --         --   115,503
+sbuf_bank  379913e    clock tree          -131.0       --             --      --         --   --
+sbuf_bank  0e0b946    clock tree          -134.8       -61,750.9      -1.4    --         --   --
+sbuf_bank  98ad79c    global placement    -53.2        -12,680.4      --      --         --   13,927
+sbuf_bank  98ad79c    clock tree          -43.8        -9,397.8       -4.0    --         --   --
+sbuf       cbf0fd7    global placement    -111.7       -1,955.9       --      --         --   --
+sbuf_bank  dbef2af    global placement    -16.8        -945.0         --      --         --   14,320
+sbuf_bank  dbef2af    clock tree          -22.7        -2,743.2       -10.8   --         --   14,831
+sbuf_bank  dbef2af    global route        stopped      --             --      not clear  --   --
+sbuf       743d622    global placement    -59.2        -1,185.9       --      --         --   115,982
+sbuf       4b2237a    global placement    -107.7       -236.9         --      --         --   --
+sbuf_bank  9904193    clock tree          -21.3        -942.3         -11.9   5,828*     --   14,636
+sbuf_bank  acadcf5    clock tree          -77.7        -19,587.1      -6.5    66         --   --
+sbuf       957d05b    global placement    -52.7        -1,087.2       --      --         --   --
+sbuf_bank  81d3fbb    clock tree          +0.3         0              -23.2   0          --   14,703
+sbuf_bank  81d3fbb    global route        -597.9       -613,116.5     -118    0          --   14,703
+sbuf_bank  409415b    sign-off (SS)       -792.4       -888,100       -115    0          9    --
+sbuf       81d3fbb    global placement    -142.9       -12,274.8      --      --         --   --
+sbuf       409415b    clock tree          -618.8       -362,717.7     -497    --         --   --
+sbuf       409415b    repair              -412.1       -306,659.9     +10     --         --   --
+sbuf       409415b    global route        -606.9       -380,706.4     -72     0          --   --
+sbuf       ed7e704    global placement    -106.2       -8,716.0       --      --         --   120,490
+sbuf_bank  460f1d4    global route        stopped      --             --      4,891      --   --
+sbuf       ed7e704    repair              -399.7       -277,671.9     -15.6   --         --   --
+sbuf       251dadc    global route        -393.2       -302,452.3     -21.8   0          --   --
+sbuf_bank  e3fbf92    global route        stopped      --             --      2,508      --   --
+sbuf_bank  1dd8026    clock tree          -48.4        -740.4         +7.5    --         --   14,736
+sbuf_bank  1dd8026    global route        -637.1       -462,114.0     -105    0          --   14,736
+sbuf       251dadc    sign-off (SS)       -428.9       -327,400       -13     0          0    --
+sbuf_bank  1dd8026    sign-off (SS)       -735.9       -726,600       -109    0          1    --
+sbuf_bank  c2ad9ce    global placement    -32.0        -415.3         --      --         --   --
+sbuf       c2ad9ce    global placement    -410.2       -106,501.4     --      --         --   --
+sbuf_bank  8b52655    global placement    -18.5        -231.9         --      --         --   14,381
+sbuf       8b52655    global placement    +0.1         0              --      --         --   121,186
+sbuf_bank  8b52655    clock tree          -27.8        -470.2         +10.0   --         --   14,747
+sbuf_bank  8b52655    global route        -398.5       -328,344.2     -83.5   0          --   14,747
+sbuf_bank  8b52655    sign-off (SS)       -501.7       -513,800       -70.5   0          9    --
+sbuf       8b52655    clock tree          -514.8       -235,843.6     -400.4  --         --   --
+sbuf       8b52655    repair              -186.4       -152,150.1     +9.9    --         --   121,565
+sbuf       8b52655    global route        -249.2       -172,328.7     -76.3   0          --   121,565
+=========  =========  ==================  ===========  =============  ======  =========  ===  ===========
 
 From 9904193 on, the tree stage groups the scan chains by clock leaf. The
 overflow marked * is a global route with the overflow allowed and ten extra

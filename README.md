@@ -8,8 +8,10 @@ sectors, each at eight samples per core cycle, while the host buffer bus crosses
 exactly two core cycles. The block is built in ASAP7 with the ORFS platform's fakeram macros.
 
 The design is **not signed off**. Both levels have been taken to GDS and judged by `signoff run`
-(runs/second_pass.rst, runs/signoff.csv). The partition `sbuf_bank`, built by the flow of 1dd8026
-on the RTL of e3fbf92, reads SIGNOFF FAIL with 19 checks passed and seven open. The top `sbuf`,
+(runs/second_pass.rst, runs/third_pass.rst, runs/signoff.csv). The partition `sbuf_bank`, built by
+the flow and RTL of 8b52655, reads SIGNOFF FAIL with 19 checks passed: LVS fails on one VDD short
+that the router left at a macro's pin edge, and slack, electrical, routing, IR drop, coverage and
+mutants are open. The top `sbuf`,
 built by the flow of ed7e704 with the global route setting of 251dadc on the RTL of b8eb6ff and the
 partition of the first pass (409415b), reads SIGNOFF FAIL with 13 checks passed: its repair stage
 cloned a clock gate without its clock pin, which left 21 host pipeline registers unclocked and
@@ -51,13 +53,13 @@ views and is an estimate.
 | top's own cells, synthesized and placed | about 16,000 (placed about 23,000) | 33,594 synthesized; 52,610 placed with the partitions, fakeregfiles and 7,457 taps | make top-place (8b52655) |
 | partition outline and utilization | 257 x 103 um, 53% | 255.96 x 111.78 um, 51.1% placed | make check-floorplan (fedc3cb) |
 | top outline | about 565 x 283 um, 2:1 | 566.14 x 301.86 um, 1.88:1 | top GDS (251dadc) |
-| partition global route | no overflow | 0 after 18 extra rounds | make bank-grt (1dd8026) |
-| partition detailed route | no violation | 1 left after 20 passes | make bank-route (1dd8026) |
-| partition setup and hold, signed off, SS/FF | 0 ps | setup -736 ps, hold -109 ps | partition sign-off (1dd8026) |
-| partition clock slew at TT | 60 ps | 87 ps (513 ps in the first pass) | partition sign-off (1dd8026) |
-| partition IR drop | 0.5% | 0.57% VDD, 0.82% VSS | partition sign-off (1dd8026) |
-| partition DRC (layout deck) | clean | clean | partition sign-off (1dd8026) |
-| partition power | -- | 56.8 mW | partition sign-off (1dd8026) |
+| partition global route | no overflow | 0 after 17 extra rounds | make bank-grt (8b52655) |
+| partition detailed route | no violation | 9 left after 20 passes, one of them a VDD short at u_ram3 | make bank-route (8b52655) |
+| partition setup and hold, signed off, SS/FF | 0 ps | setup -502 ps, hold -70 ps | partition sign-off (8b52655) |
+| partition clock slew at TT, port register skew at SS | 60 ps, 44 ps | 50.3 ps, 24.5 ps | partition sign-off (8b52655) |
+| partition IR drop | 0.5% | 0.58% VDD, 0.61% VSS | partition sign-off (8b52655) |
+| partition DRC (layout deck) | clean | clean | partition sign-off (8b52655) |
+| partition power | -- | 56.9 mW | partition sign-off (8b52655) |
 | partition setup slack after placement, SS, func | no worse than -44 ps | -18.5 ps (22 endpoints, all on the pop) | make bank-place-func (8b52655) |
 | top setup slack after placement, SS, func | no worse than -44 ps | +0.1 ps, no failing endpoint | make top-place-func (8b52655) |
 | top global route | no overflow | 0 after 3 extra rounds | make top-grt (251dadc) |
@@ -95,10 +97,11 @@ Open:
   and hold -13 ps in func mode; the reset ports are timed as data in shift mode; port register
   skew 182 ps; two shorts into the partitions and two M4 markers; the partition LEF that the top
   was built with is its placement abstract.
-- The partition fails sign-off on slack (setup -736 ps), clocks (one pin at 87 ps, one port
-  register 58 ps off), electrical (1,146 slew pins), routing (one violation), ir, coverage and
-  mutants. No repair has yet run on routed parasitics; an ECO script exists and was tried
-  (runs/second_pass.rst), but its route did not finish in the trial.
+- The partition fails sign-off (8b52655) on LVS (one VDD short on M3 at u_ram3's pin edge, left by
+  the router with eight other violations there), slack (setup -502 ps, hold -70 ps), electrical
+  (1,258 slew pins), routing, ir (0.58%), coverage and mutants; its clocks now pass. No repair has
+  yet run on routed parasitics; an ECO script exists and was tried (runs/second_pass.rst), but its
+  route did not finish in the trial.
 - The own checks (`make checks`, at 8e63351) on the sign-off outputs of the top of 251dadc, which
   holds the partition of 409415b: flat timing reads func setup -792.4 ps at SS and hold -115.3 ps
   at FF, with the 21 unclocked host pipeline registers; flat core_clk skew is 574.6 ps at SS

@@ -48,7 +48,7 @@ views and is an estimate.
 | mutants caught, whole block | 26 of 30, 14 of 20 in control | 25 of 30, 14 of 20 | top sign-off (251dadc) |
 | mutants caught, partition's own draw | 26 of 30, 14 of 20 in control | 20 of 30, 13 of 20 | partition sign-off (1dd8026) |
 | no control output unknown after any reset | none | none of 4,619 samples | make four-state (0941df1) |
-| scan shift through every chain | all chains | partition 4 of 4 on its final netlist (409415b); top 21 of 22 on its final netlist, chain 19 unknown behind the cloned clock gate | make scan-shift-bank (8ad1ccc), make scan-shift-top (251dadc) |
+| scan shift through every chain | all chains | partition 4 of 4 on its final netlist (8b52655); top 21 of 22 on its final netlist, chain 19 unknown behind the cloned clock gate | make scan-shift-bank (8b52655), make scan-shift-top (251dadc) |
 | partition size, synthesized and placed | about 21,000 cells | 17,957 and 20,772 at `RETURN_DEPTH` 6 (placed with 2,186 taps) | make bank-place (8b52655) |
 | top's own cells, synthesized and placed | about 16,000 (placed about 23,000) | 33,594 synthesized; 52,610 placed with the partitions, fakeregfiles and 7,457 taps | make top-place (8b52655) |
 | partition outline and utilization | 257 x 103 um, 53% | 255.96 x 111.78 um, 51.1% placed | make check-floorplan (fedc3cb) |

@@ -78,6 +78,36 @@ clock_tree_synthesis -clk_nets $root_nets \
   -sink_clustering_max_diameter 12 -distance_between_buffers 80 -repair_clock_nets
 set_max_fanout 100000 [current_design]
 
+# CLONED CLOCK GATES
+# The tree builder clones a clock gate whose registers lie far apart, and
+# leaves the clone's clock pin without a driver, which left 21 host pipeline
+# registers unclocked in two builds. Each clone takes its original's clock net
+# here and is hung with the other gates below.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net ne "NULL" && ([llength [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]] > 0
+                         || [llength [$net getBTerms]] > 0)} {
+    continue
+  }
+  if {![regexp {^clone_\d+_(.*)$} [$inst getName] -> original_name]} {
+    error "clock gate [$inst getName] has an undriven clock pin and is no clone"
+  }
+  set original [$block findInst $original_name]
+  if {$original eq "NULL"} {
+    error "clock gate [$inst getName] is a clone of $original_name, which is not in the design"
+  }
+  if {$net ne "NULL"} {
+    $clock_pin disconnect
+  }
+  $clock_pin connect [[$original findITerm CLK] getNet]
+  lappend gates $inst
+  puts "clock gate [$inst getName] takes the clock of $original_name"
+}
+
 # Port budgets follow the built tree, so the SDC is read again.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

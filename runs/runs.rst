@@ -66,6 +66,7 @@ sbuf_bank  8b52655    sign-off (SS)       -501.7       -513,800       -70.5   0 
 sbuf       8b52655    clock tree          -514.8       -235,843.6     -400.4  --         --   --
 sbuf       8b52655    repair              -186.4       -152,150.1     +9.9    --         --   121,565
 sbuf       8b52655    global route        -249.2       -172,328.7     -76.3   0          --   121,565
+sbuf       8b52655    sign-off (SS)       -304.9       -198,400       -65.6   0          --   --
 =========  =========  ==================  ===========  =============  ======  =========  ===  ===========
 
 From 9904193 on, the tree stage groups the scan chains by clock leaf. The

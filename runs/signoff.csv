@@ -6,13 +6,13 @@ sbuf,core_area_um2,169024
 sbuf,die_area_um2,170894
 sbuf,excepted_endpoints,804
 sbuf,exceptions,16
-sbuf,hold_slack_ns,-0.048334
+sbuf,hold_slack_ns,-0.065618
 sbuf,max_delays_ns,0.8889
 sbuf,period_ns,0.8889
-sbuf,setup_slack_ns,-6.0964
+sbuf,setup_slack_ns,-6.22768
 sbuf,synth_cells,33594
 sbuf,timed_endpoints,21483
-sbuf,wire_length_um,1.10512e+06
+sbuf,wire_length_um,1.0728e+06
 sbuf_bank,bench_reader_latency_cycles,10
 sbuf_bank,bench_reader_samples_per_cycle,8
 sbuf_bank,cell_area_um2,3436.45

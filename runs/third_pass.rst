@@ -45,7 +45,34 @@ placement (func)    +0.1        0             --          52,610 cells
 clock tree          -514.8      -235,843.6    -400.4      990 clock buffers
 repair              -186.4      -152,150.1    +9.9        55,065 cells
 global route        -249.2      -172,328.7    -76.3       0 overflow after 11
+detailed route      --          --            --          0 after 10 passes
+sign-off (SS/FF)    -304.9      -198,400      -65.6       13 checks passed
 ==================  ==========  ============  ==========  ===================
+
+The detailed route's passes left 29,774, 8,677, 7,435, 934, 222, 94, 75, 74,
+74 and 0 violations, 1,073 mm of wire, in 80 minutes. The sign-off run left out
+DRC and mutants for time. It reads SIGNOFF FAIL with 13 checks passed; the
+top's LVS now passes (the two shorts into the partitions of the second pass
+are gone), and the rest is in ``signoff/pending``::
+
+    slack | setup/func/SS | -0.30491 ns, u_bank3/rt_data[336] to
+            u_reader2.u_port.spare_data[40]$_DFFE_PP_/D; 1389 of 10175 endpoints miss
+    slack | hold/func/FF | -0.065618 ns, u_reader0.u_order.queued_position[8] to
+            u_reader0.u_order.current_position[8]; 94 of 10149 endpoints miss
+    clocks | port_skew/func/SS/core_clk | 0.056119 ns (at most 0.044445); 96 of 1247 over
+    clocks | slew/func/TT | 134.93 ps (at most 60), u_host_pipe/ready_east; 6 of 4566 pins over
+    structure | undriven | clone_1_u_host_pipe.g_second[5].u_gate.u_cell.CLK
+
+The undriven clock pin is a clone of a clock gate, and it appears first in the
+clock tree stage's database (none in the stitched one, one in ``cts.odb``),
+with no message in the stage's log. No ``repair_timing`` runs in that stage,
+so the tree builder itself makes it: the binary holds the tree builder's
+"clock gate cloning" messages. The second pass blamed setup repair for the
+same clone; ``-skip_gate_cloning`` (18dd3c5) did not stop it. The tree stage
+now connects the clock pin of a cloned gate to its original's clock net and
+hangs it with the other gates (flow/sbuf/cts.tcl). A trial of that stage on
+the stitched database of this build connected the clone; the build has not
+been rerun with it.
 
 Against the top of 409415b to 251dadc (the second pass), repair after the
 tree reached -186.4 ps instead of -399.7 ps, and the global route's estimate
@@ -57,6 +84,7 @@ the first two passes.
 Not run or not checked
 ----------------------
 
-- The top's detailed route, GDS and sign-off had not ended when this record
-  was written; see ``runs.rst`` for the stage reached.
+- The top's DRC and mutants were not run on this layout.
+- make scan-shift-top on the final netlist: 21 of 22 chains shift; chain 19
+  gives unknowns behind the cloned clock gate (990 flops, 1,238 bits unknown).
 - No repair on routed parasitics ran at either level.

@@ -11,14 +11,13 @@ The design is **not signed off**. Both levels have been taken to GDS and judged 
 (runs/second_pass.rst, runs/third_pass.rst, runs/signoff.csv). The partition `sbuf_bank`, built by
 the flow and RTL of 8b52655, reads SIGNOFF FAIL with 19 checks passed: LVS fails on one VDD short
 that the router left at a macro's pin edge, and slack, electrical, routing, IR drop, coverage and
-mutants are open. The top `sbuf`,
-built by the flow of ed7e704 with the global route setting of 251dadc on the RTL of b8eb6ff and the
-partition of the first pass (409415b), reads SIGNOFF FAIL with 13 checks passed: its repair stage
-cloned a clock gate without its clock pin, which left 21 host pipeline registers unclocked and
-fails the gate-level, equivalence and power checks. The flow no longer clones (18dd3c5). At
-8b52655 both levels meet the placement goal of no worse than -44 ps of setup at SS (partition
--18.5 ps, top +0.1 ps, runs/return_path.rst); no level has been built past placement by the flow
-as it now stands.
+mutants are open. The top `sbuf`, built by the same flow on that partition, reads SIGNOFF FAIL
+with 13 checks passed in a run without DRC and mutants: its clock tree stage cloned a clock gate
+and left the clone's clock pin undriven, which leaves 11 host pipeline registers unclocked and
+fails the gate-level, equivalence and power checks; the tree stage now gives such a clone its
+original's clock (flow/sbuf/cts.tcl), not yet rebuilt. At 8b52655 both levels meet the placement
+goal of no worse than -44 ps of setup at SS (partition -18.5 ps, top +0.1 ps,
+runs/return_path.rst).
 
 **RTL freeze** is declared at 446da42, the last RTL change that these runs called for (one select
 copy per byte of each return queue head, for the top's return path). Later RTL changes need a
@@ -48,11 +47,11 @@ views and is an estimate.
 | mutants caught, whole block | 26 of 30, 14 of 20 in control | 25 of 30, 14 of 20 | top sign-off (251dadc) |
 | mutants caught, partition's own draw | 26 of 30, 14 of 20 in control | 20 of 30, 13 of 20 | partition sign-off (1dd8026) |
 | no control output unknown after any reset | none | none of 4,619 samples | make four-state (0941df1) |
-| scan shift through every chain | all chains | partition 4 of 4 on its final netlist (8b52655); top 21 of 22 on its final netlist, chain 19 unknown behind the cloned clock gate | make scan-shift-bank (8b52655), make scan-shift-top (251dadc) |
+| scan shift through every chain | all chains | partition 4 of 4 on its final netlist (8b52655); top 21 of 22 on its final netlist, chain 19 unknown behind the cloned clock gate | make scan-shift-bank (8b52655), make scan-shift-top (8b52655) |
 | partition size, synthesized and placed | about 21,000 cells | 17,957 and 20,772 at `RETURN_DEPTH` 6 (placed with 2,186 taps) | make bank-place (8b52655) |
 | top's own cells, synthesized and placed | about 16,000 (placed about 23,000) | 33,594 synthesized; 52,610 placed with the partitions, fakeregfiles and 7,457 taps | make top-place (8b52655) |
 | partition outline and utilization | 257 x 103 um, 53% | 255.96 x 111.78 um, 51.1% placed | make check-floorplan (fedc3cb) |
-| top outline | about 565 x 283 um, 2:1 | 566.14 x 301.86 um, 1.88:1 | top GDS (251dadc) |
+| top outline | about 565 x 283 um, 2:1 | 566.14 x 301.86 um, 1.88:1 | top GDS (8b52655) |
 | partition global route | no overflow | 0 after 17 extra rounds | make bank-grt (8b52655) |
 | partition detailed route | no violation | 9 left after 20 passes, one of them a VDD short at u_ram3 | make bank-route (8b52655) |
 | partition setup and hold, signed off, SS/FF | 0 ps | setup -502 ps, hold -70 ps | partition sign-off (8b52655) |
@@ -62,11 +61,11 @@ views and is an estimate.
 | partition power | -- | 56.9 mW | partition sign-off (8b52655) |
 | partition setup slack after placement, SS, func | no worse than -44 ps | -18.5 ps (22 endpoints, all on the pop) | make bank-place-func (8b52655) |
 | top setup slack after placement, SS, func | no worse than -44 ps | +0.1 ps, no failing endpoint | make top-place-func (8b52655) |
-| top global route | no overflow | 0 after 3 extra rounds | make top-grt (251dadc) |
-| top detailed route | no violation | 0 after 8 passes | make top-route (251dadc) |
-| top setup and hold, signed off, SS/FF, func | 0 ps | setup -429 ps, hold -13 ps | top sign-off (251dadc) |
-| top clock slew at TT, port register skew at SS | 60 ps, 44 ps | 284 ps, 182 ps | top sign-off (251dadc) |
-| top DRC (layout deck) | clean | 2 M4 markers | top sign-off (251dadc) |
+| top global route | no overflow | 0 after 11 extra rounds | make top-grt (8b52655) |
+| top detailed route | no violation | 0 after 10 passes | make top-route (8b52655) |
+| top setup and hold, signed off, SS/FF, func | 0 ps | setup -305 ps, hold -66 ps | top sign-off without DRC (8b52655) |
+| top clock slew at TT, port register skew at SS | 60 ps, 44 ps | 135 ps (6 pins), 56 ps | top sign-off without DRC (8b52655) |
+| top DRC (layout deck) | clean | 2 M4 markers at 251dadc; not run at 8b52655 | top sign-off (251dadc) |
 | protocol models | no error, bound held | no error, bound reached exactly | make model (4c72f62) |
 
 ## What is closed and what is open
@@ -91,12 +90,12 @@ Open:
   and the return path changes of 446da42 to 8b52655, and the partition's recorded run predates
   the end of gate cloning and the head's byte select copies. The next full build is the first of
   both levels together on the frozen RTL.
-- The top fails sign-off (signoff/pending): a clock gate cloned without its clock pin by the
-  repair stage unclocked 21 host pipeline registers (gatesim, equiv, rtl, structure, crossings,
-  constrained, power and ir all follow from it, and scan chain 19 does not shift); setup -429 ps
-  and hold -13 ps in func mode; the reset ports are timed as data in shift mode; port register
-  skew 182 ps; two shorts into the partitions and two M4 markers; the partition LEF that the top
-  was built with is its placement abstract.
+- The top fails sign-off (8b52655, without DRC and mutants; signoff/pending): the clone of a clock
+  gate made by the tree stage has no clock, which unclocks 11 host pipeline registers (gatesim,
+  equiv, rtl, structure, crossings, constrained, power and ir follow from it); setup -305 ps and
+  hold -66 ps in func mode; the reset ports are timed as data in shift mode; port register skew
+  56 ps; clock slew 135 ps on 6 pins; 94 slew pins; the partition LEF that the top was built with
+  is its placement abstract. Its LVS now passes. DRC was not run on this layout.
 - The partition fails sign-off (8b52655) on LVS (one VDD short on M3 at u_ram3's pin edge, left by
   the router with eight other violations there), slack (setup -502 ps, hold -70 ps), electrical
   (1,258 slew pins), routing, ir (0.58%), coverage and mutants; its clocks now pass. No repair has

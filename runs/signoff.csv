@@ -1,9 +1,9 @@
 name,figure,value
 sbuf,bench_reader_latency_cycles,10
 sbuf,bench_reader_samples_per_cycle,8
-sbuf,cell_area_um2,5739.85
-sbuf,core_area_um2,169024
-sbuf,die_area_um2,170894
+sbuf,cell_area_um2,6494.21
+sbuf,core_area_um2,169007
+sbuf,die_area_um2,170878
 sbuf,excepted_endpoints,804
 sbuf,exceptions,16
 sbuf,hold_slack_ns,-0.065618

@@ -26,11 +26,11 @@ Each figure below names the commit of the run that made it.
 
 ![Routed top level, cell density](runs/sbuf_final.png)
 
-The picture is the routed top of 251dadc (`make top-final-picture`, reduced to 64 colours): four
-partitions around the spine, the readers' logic dense east of the spine's middle, and the port
-columns at the west and east edges. The routed partition of the first pass is
-`runs/sbuf_bank_final.png`. The placements of 8b52655, with the readers' lanes, are
-`runs/sbuf_place.png` and `runs/sbuf_bank_place.png`.
+The picture is the routed top of 8b52655 (`make top-final-picture`, cell density, reduced to 64
+colours): four partitions around the spine, the readers' lanes dense in the spine's middle, the
+four blocks of reader output registers 140 um west of the east column, and the port columns at
+the west and east edges. The placements of 8b52655 are `runs/sbuf_place.png` and
+`runs/sbuf_bank_place.png`; the routed partition of the first pass is `runs/sbuf_bank_final.png`.
 
 ## Targets and results
 

@@ -85,11 +85,10 @@ Closed:
   run; each own check has been seen to fail on a bad input (doc/integration.rst).
 
 Open:
-- No level has been built past placement by the flow as it now stands: the top's recorded run
-  predates the partition's new clock gates, the end of gate cloning, the top's new tree settings
-  and the return path changes of 446da42 to 8b52655, and the partition's recorded run predates
-  the end of gate cloning and the head's byte select copies. The next full build is the first of
-  both levels together on the frozen RTL.
+- Both levels were built to GDS and signed off at 8b52655 (runs/third_pass.rst). The flow has
+  changed once since: the top's tree stage now gives a cloned clock gate its original's clock
+  (a1174ad, tried on that build's stitched database), so the top needs a rebuild from its clock
+  tree stage.
 - The top fails sign-off (8b52655, without DRC and mutants; signoff/pending): the clone of a clock
   gate made by the tree stage has no clock, which unclocks 11 host pipeline registers (gatesim,
   equiv, rtl, structure, crossings, constrained, power and ir follow from it); setup -305 ps and
@@ -108,12 +107,10 @@ Open:
   partition of the first pass; the Vt mix passes; the partition floorplan check fails that
   layout's 12.024 um channel, which the floorplan now keeps at 11.976 um. Before 8e63351 the first
   three stopped on the flat SPEF's names and gave no figure.
-- Placement timing is met at 8b52655 (top +0.1 ps, partition -18.5 ps), but every interface group
-  of the top stands within a few ps of 0, since repair stops there, and the changes that got it
-  there (reader pins on the spine, a select copy per byte of the heads, a pop budget of 620 ps,
-  the readers' aligner selects and output registers placed in lanes of the spine) have not yet
-  been through the clock tree, routing or sign-off (runs/return_path.rst). Why the view behind
-  the earlier -106.2 ps (ed7e704) gave rt_data -7.5 ps is still not traced.
+- After placement every interface group of the top stands within a few ps of 0, since repair
+  stops there; after the tree and routing the return paths miss by up to 305 ps at sign-off
+  (runs/return_path.rst, runs/third_pass.rst). No repair has run on routed parasitics at the top.
+  Why the view behind the earlier -106.2 ps (ed7e704) gave rt_data -7.5 ps is still not traced.
 - The mutant checks miss their bars (signoff/pending, runs/mutants.rst).
 - The top's own cells are twice the estimate (33,594 synthesized against about 16,000), mostly
   the readers' copies of the broadcast and table word that closed their timing.

@@ -44,6 +44,73 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -repair_clock_nets
 set_max_fanout 100000 [current_design]
 
+# REGISTERS BESIDE TREE BUFFERS
+# The builder can leave a register on a net that also drives the leaf buffers
+# below it. That register is clocked one buffer ahead of the leaves: in the
+# partition of 98090f9, write_data[101] hung with six leaf buffers on
+# clknet_5_23__leaf_core_clk_regs and arrived at 228 ps against a mean of
+# 305 ps at SS, outside sign-off's port register window of 5% of the period.
+# Such a register joins the nearest leaf below its net, which then carries
+# the same arrival as its neighbours.
+set rehung [open $reports/cts_rehung.rpt w]
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set registers {}
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set leaf [$output getNet]
+      set sinks 0
+      set registers_only 1
+      foreach sink [$leaf getITerms] {
+        if {[$sink isInputSignal]} {
+          incr sinks
+          if {![regexp {^(DFF|SDF)} [[[$sink getInst] getMaster] getName]]} {
+            set registers_only 0
+          }
+        }
+      }
+      if {$registers_only} {
+        lappend leaves [list $leaf {*}[lrange [$output getAvgXY] 1 2] $sinks]
+      }
+    } elseif {[regexp {^(DFF|SDF)} $master]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] == 0 || [llength $leaves] == 0} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set best ""
+    set best_distance inf
+    foreach entry $leaves {
+      lassign $entry leaf leaf_x leaf_y sinks
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts $rehung [format "%s/%s: %s -> %s, %.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [$net getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  }
+}
+close $rehung
+
 # Each macro's clock pin sits at its top edge, above the last row of its
 # channel. A buffer of its own on that row drives the pin. The macros are
 # clocked MACRO_CLOCK_LEAD ps ahead of the registers, since every macro input
@@ -169,6 +236,11 @@ repair_timing -setup -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN) -repa
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80 -max_buffer_percent 60
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+if {[info exists ::env(BAND_CELLS)] && $::env(BAND_CELLS)} {
+  source $::env(FLOW_DIR)/scripts/channels.tcl
+  file delete $reports/cts_band_cells.rpt
+  cells_to_band $reports/cts_band_cells.rpt
+}
 detailed_placement
 check_placement -verbose
 global_connect

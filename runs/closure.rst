@@ -539,7 +539,7 @@ changed and 2,547 wires taken off with those of the neighbouring cells. The
 first pass of the detailed route stood at 10,335 violations at 80% after
 41 minutes and was stopped. Hold therefore stays with the tree stage's repair
 on the placement estimate for now.
-=======
+
 Sign-off of the rebuilt partition
 ---------------------------------
 
@@ -602,6 +602,84 @@ the tree stage could not chain within 15 ps of its arrival, and register
 arrivals over all corners from 165.0 to 802.9 ps. The top's detailed route
 (over 85 minutes at twelve threads in the last build), its repair stage on
 the routed wires, GDS and sign-off were not started in this pass.
+
+Nets between pin channels, counted (partition)
+----------------------------------------------
+
+The worst path of the sign-off of 98090f9 runs from ``write_address[1]``
+through an AND4x1 (24.7 fF at global route against about 14 fF placed, 324 ps
+of slew) to an OA222x2 in the second pin channel at (107.2, 63.0) um, which
+drives a NAND2 in the third channel at (152.6, 65.5) um: 30.9 fF on the global
+route against 9.2 fF on the placement estimate (167.7 and 193 ps through the
+pair). A BUFx10 then drives ``u_ram7``'s ``addr_in[7]``, high on its pin edge.
+On the same global-routed database the path reads +11.7 ps with the placement
+estimate and -375.9 ps with the global route's.
+
+We counted such nets on that database with a scratch script. 859 signal nets
+join standard cells in two different pin channels, none of them with a macro
+pin, and 2,734 cells of the channels sit on them. Their pins stand at every
+height of the channels (153 within 10 um of the band, 428 at 10 to 20 um, 390
+at 20 to 30 um and 766 at 30 to 40 um). The drivers are mostly repair buffers
+(about 236 BUFx2 to BUFx6f), inverters, write data registers and OA222 or
+AO222 gates. The placer uses the channels as free area, and the estimate takes
+each such net straight over the macro between them, while the router must run
+it down one channel, along the band and up the other. The rebuild below has
+the same 859 nets, with 2,737 channel cells. Counting only the highest pin of
+each channel down to the band, its nets hide at least 45.7 mm of vertical
+wire from the estimate, against 434.8 mm of global-routed wire in all.
+
+Registers beside tree buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port register that failed the skew check, ``write_data[101]``, sat on
+the level-5 tree net ``clknet_5_23__leaf_core_clk_regs`` with six other
+loads, which are leaf buffers. It arrived at 237.5 ps against a mean of
+268 ps on the placement estimate and at 228 against 305 ps at sign-off. The
+tree stage now moves a register that shares a net with leaf buffers onto the
+nearest leaf below it (``reports/cts_rehung.rpt``). On the rebuild it moved
+that one register, 6.5 um, to ``clknet_leaf_61_core_clk_regs``. Sign-off's
+port skew figure on it is still to come.
+
+Cells out of the channels (trial, dropped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trial step moved every channel cell with a net to another channel down into
+the band, 10 um below the macros, at the median x of its nets' pins, after the
+placer's repair and again after the tree stage's setup repair, before its hold
+repair (a first try after the hold repair left hold at -28.7 ps). Placement
+moved 2,693 cells, and after it no net joins two channels. The estimate became
+more honest and the tree stage better, but the global route
+did not clear. After its 50 extra rounds 43,527 edges stayed over, most on M2
+and M3 (23,724 and 12,785), and the route stopped with GRT-0116 at 665.1 mm of
+wire. The moved cells stand in one strip under the macros' lower edge, so the
+strip takes every net of the channels' logic twice, and the router detours
+round it. The step is dropped. Logic that serves two channels has to be
+placed in the band by the floorplan (a region per channel pair, or a keep-out
+over the channels' upper part) before the placer spreads it, and not moved
+after it.
+
+Rebuild with the M5 pairs and the moved register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All partition rows below are from synthesis on the RTL of c4d001c. Trial 1 is
+the flow of 4d2d943 with the grid's M5 pairs at the channel row ends, built to
+global route on three threads; the rebuild adds the moved register and runs
+on eight threads; the band trial runs on six. Placement and the tree stage
+gave the same figures on three and eight threads.
+
+===================  ========  ========  ==========  ===========  =========  =======  =========
+partition            place     tree      grt setup   grt TNS      grt hold   rounds   wire (um)
+===================  ========  ========  ==========  ===========  =========  =======  =========
+98090f9              -4.3      -12.0     -376.3      -38,200.4    -24.3      --       439,524
+M5 pairs (trial 1)   -4.3      -12.0     -372.2      -34,149.1    -18.0      --       440,327
+rebuild              -4.3      -12.0     -320.3      -32,080.3    -16.2      15       434,842
+cells to band        -30.4     -8.1      --          --           --         50       665,053
+===================  ========  ========  ==========  ===========  =========  =======  =========
+
+Setup is in ps at SS, hold in ps over SS and FF, and rounds are the global
+router's extra rounds; only the band trial overflowed (43,527 edges). The M5
+pairs cost the global route nothing, so the rebuild goes on to detailed
+route with them.
 
 Partition static drop at the channel row ends
 ---------------------------------------------

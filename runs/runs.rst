@@ -95,6 +95,10 @@ sbuf_bank  98090f9    sign-off (SS)       -377.1       -28,150        -38.1   --
 sbuf       98090f9    clock tree          -131.3       -34,025.5      -146.7  --         --   --
 sbuf       98090f9    repair              -55.7        -2,157.9       +10.0   --         --   121,545
 sbuf       98090f9    global route        -82.7        -14,326.2      -27.1   0          --   121,545
+sbuf_bank  0690afe    global placement    -4.3         -19.3          --      --         --   14,057
+sbuf_bank  0690afe    clock tree          -12.0        -81.8          +10.0   --         --   14,399
+sbuf_bank  0690afe    global route        -320.3       -32,080.3      -16.2   0          --   14,399
+sbuf_bank  0690afe    trial global route  --           --             --      43,527     --   14,427
 =========  =========  ==================  ===========  =============  ======  =========  ===  ===========
 
 From 9904193 on, the tree stage groups the scan chains by clock leaf. The
@@ -134,3 +138,11 @@ through the repair stage that swaps threshold voltage only, sign-off, and the
 top from its tree stage to its global route, on the same placement. The routed
 repair row is the partition's repair stage timed on its own extraction after
 the full reroute; the sign-off row is ``signoff run`` on that partition.
+
+The rows of 0690afe are the partition built again from synthesis with the
+grid's M5 pairs at the channel row ends and the tree stage that moves a
+register off a net of leaf buffers, on eight threads up to the global route.
+Its trial global route row is a trial step, not kept, that moved channel
+cells with a net to another channel down into the band (six threads); its
+placement and tree stage read -30.4 and -8.1 ps, and its global route kept
+43,527 edges over after 50 extra rounds (runs/closure.rst).

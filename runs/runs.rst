@@ -99,6 +99,9 @@ sbuf_bank  0690afe    global placement    -4.3         -19.3          --      --
 sbuf_bank  0690afe    clock tree          -12.0        -81.8          +10.0   --         --   14,399
 sbuf_bank  0690afe    global route        -320.3       -32,080.3      -16.2   0          --   14,399
 sbuf_bank  0690afe    trial global route  --           --             --      43,527     --   14,427
+sbuf_bank  0690afe    detailed route      -470.8       -66,804.7      -21.9   --         123  --
+sbuf_bank  0690afe    routed repair       -307.0       -22,071.8      -21.9   --         123  14,399
+sbuf_bank  0690afe    sign-off (SS)       -307.0       -22,170        -21.9   --         123  --
 =========  =========  ==================  ===========  =============  ======  =========  ===  ===========
 
 From 9904193 on, the tree stage groups the scan chains by clock leaf. The
@@ -145,4 +148,6 @@ register off a net of leaf buffers, on eight threads up to the global route.
 Its trial global route row is a trial step, not kept, that moved channel
 cells with a net to another channel down into the band (six threads); its
 placement and tree stage read -30.4 and -8.1 ps, and its global route kept
-43,527 edges over after 50 extra rounds (runs/closure.rst).
+43,527 edges over after 50 extra rounds (runs/closure.rst). The detailed route
+row of 0690afe is timed on the routed partition's own extraction, before the
+repair stage's threshold voltage swap; its DRC column is the router's count.

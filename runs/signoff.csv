@@ -16,15 +16,15 @@ sbuf,timed_endpoints,21483
 sbuf,wire_length_um,1.0728e+06
 sbuf_bank,bench_reader_latency_cycles,10
 sbuf_bank,bench_reader_samples_per_cycle,8
-sbuf_bank,cell_area_um2,3099.74
+sbuf_bank,cell_area_um2,3099.84
 sbuf_bank,core_area_um2,28077.6
 sbuf_bank,die_area_um2,28611.2
 sbuf_bank,excepted_endpoints,0
 sbuf_bank,exceptions,2
-sbuf_bank,hold_slack_ns,-0.038105
+sbuf_bank,hold_slack_ns,-0.021906
 sbuf_bank,period_ns,0.8889
-sbuf_bank,power_mw,56.8192
-sbuf_bank,setup_slack_ns,-0.377118
+sbuf_bank,power_mw,55.8642
+sbuf_bank,setup_slack_ns,-0.307003
 sbuf_bank,synth_cells,15603
 sbuf_bank,timed_endpoints,19684
-sbuf_bank,wire_length_um,392189
+sbuf_bank,wire_length_um,392418

@@ -9,20 +9,19 @@ exactly two core cycles. The block is built in ASAP7 with the ORFS platform's fa
 
 The design is **not signed off**. Both levels have been taken to GDS and judged by `signoff run`
 (runs/third_pass.rst, runs/closure.rst, runs/signoff.csv). The partition `sbuf_bank` was rebuilt
-on the RTL without request queue slots (c4d001c) by the flow of 98090f9 and signed off: SIGNOFF
-FAIL with 21 checks passed, coverage and mutants among them. Setup is -377.1 ps at SS (28.2 ns in
-all, against 172.5 ns at 5d1b816) and agrees with the global route's -376.3 ps; hold is -38.1 ps
-at FF, one port register is 61 ps early, 1,094 pins miss the slew limit, IR drop is 0.55% and
-0.60%, and the detailed route left 169 violations (18 DRC markers, 17 LVS shorts) at the mouth of
-the second pin channel, whose demand is the open floorplan problem. The repair stage on the routed
-wires now swaps threshold voltage only and keeps every wire (-505.1 to -377.1 ps). The top's last
+on the RTL without request queue slots (c4d001c) by the flow of 0690afe and signed off: SIGNOFF
+FAIL with 21 checks passed, coverage, mutants, clocks (port register skew 22.4 ps) and IR drop
+(0.31% and 0.37%) among them. Setup is -307.0 ps at SS (22.2 ns in all) against the global
+route's -320.3 ps, hold is -21.9 ps at FF, 1,097 pins miss the slew limit, and the detailed route
+left 123 violations (8 DRC markers, 15 LVS shorts) at the two corners of the second pin channel's
+mouth, whose demand is the open floorplan problem. The repair stage on the routed wires swaps
+threshold voltage only and keeps every wire (-470.8 to -307.0 ps). The top's last
 full sign-off is that of a4d0782 on the top of 8dc2e78 and the partition of 8b52655: SIGNOFF FAIL,
 with setup -292 ps, hold -57 ps, port register skew 71 ps, clock slew 135 ps, slew pins, IR drop
 18.8% and 25.3%, ten router violations at the descriptor table (four LVS shorts) and six DRC
 markers open. The top was rebuilt on the new partition up to its global route (runs/closure.rst);
 its tree stage now repairs clock slew itself (38 of 5,692 clock pins over 60 ps against 146 of
-5,749). A grid change for the partition's IR drop (M5 pairs at the channel row ends, 0.37% and
-0.30% in a trial solve) is merged but not built. The floorplan-revision ECO (eco/) was run to GDS
+5,749). The floorplan-revision ECO (eco/) was run to GDS
 and a partial sign-off on the top of 8b52655 (runs/eco.rst); it starts from the top's repair stage
 on routed wires and has not run on the new base. Release 1.0 is not made.
 
@@ -38,7 +37,7 @@ The picture is the routed top of the base build of 8dc2e78 (`make top-final-pict
 density, reduced to 32 colours): four partitions around the spine, the readers' lanes dense in the
 spine's middle, the four blocks of reader output registers 140 um west of the east column, and the
 port columns at the west and east edges. The placements of 8b52655 are `runs/sbuf_place.png` and
-`runs/sbuf_bank_place.png`; the routed partition of 7b4be25 on the RTL without slots is `runs/sbuf_bank_final.png` (`make bank-final-picture`, cell density), the second pin channel's mouth at its lower edge between the second and third macros.
+`runs/sbuf_bank_place.png`; the routed partition of 0690afe on the RTL without slots is `runs/sbuf_bank_final.png` (`make bank-final-picture`, cell density), the second pin channel's mouth at its lower edge between the second and third macros.
 
 ## Targets and results
 
@@ -53,23 +52,23 @@ views and is an estimate.
 | bench with the partitions' port rules checked | all pass | 12 of 12 | make bench-rules (11b5a1b) |
 | no request reaches a waiting request queue head under the port rules | proof | proved by k-induction at depth 10 | make proof-queue (11b5a1b) |
 | line and branch coverage, whole block | 90% each | 100% and 100% (864 of 864, 465 of 465); 98.8% and 98.4% with the slots | make coverage (9f6c4c1); with the slots make coverage (0941df1) and top sign-off (a4d0782) |
-| branch coverage, partition's own modules | 90% | 100% (48 of 48); 89.2% (66 of 74) with the slots, whose eight arms never act | signoff --only lock,design,bench,coverage,mutants (11b5a1b), and the full partition sign-off (98090f9) passes its coverage check; with the slots partition sign-off (8b52655) |
+| branch coverage, partition's own modules | 90% | 100% (48 of 48); 89.2% (66 of 74) with the slots, whose eight arms never act | signoff --only lock,design,bench,coverage,mutants (11b5a1b), and the full partition sign-off (0690afe) passes its coverage check; with the slots partition sign-off (8b52655) |
 | mutants caught, whole block | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; 25 of 30, 14 of 20 with the slots | make mutants (11b5a1b); with the slots top sign-off (a4d0782) |
-| mutants caught, partition's own draw | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; 25 of 30 before the latency cases of 9f6c4c1; 20 of 30, 13 of 20 with the slots | signoff --only lock,design,bench,mutants (9f6c4c1, and 3793218 before), and the full partition sign-off (98090f9) passes its mutants check with the same survivors 21 and 28; with the slots partition sign-off (8b52655) |
+| mutants caught, partition's own draw | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; 25 of 30 before the latency cases of 9f6c4c1; 20 of 30, 13 of 20 with the slots | signoff --only lock,design,bench,mutants (9f6c4c1, and 3793218 before), and the full partition sign-off (0690afe) passes its mutants check with the same survivors 21 and 28; with the slots partition sign-off (8b52655) |
 | no control output unknown after any reset | none | none of 4,619 samples | make four-state (9402634 and 11b5a1b) |
-| scan shift through every chain | all chains | partition 4 of 4 (4,027 flops, longest 1,007); top 22 of 22 (22,255 flops) | make scan-shift-bank on the partition of 98090f9 (RTL c4d001c); scan shift script on the top of 8dc2e78 (a4d0782) |
+| scan shift through every chain | all chains | partition 4 of 4 (4,027 flops, longest 1,007); top 22 of 22 (22,255 flops) | make scan-shift-bank on the partition of 0690afe (RTL c4d001c); scan shift script on the top of 8dc2e78 (a4d0782) |
 | partition size, synthesized and placed | about 21,000 cells | 17,957 and 20,772 at `RETURN_DEPTH` 6 (placed with 2,186 taps) | make bank-place (8b52655) |
 | top's own cells, synthesized and placed | about 16,000 (placed about 23,000) | 33,594 synthesized; 52,610 placed with the partitions, fakeregfiles and 7,457 taps | make top-place (8b52655) |
 | partition outline | at most 28,700 um2 | 255.96 x 111.78 um (28,611 um2), 51.1% placed | partition sign-off (8b52655) |
 | top outline | at most 171,000 um2, about 2:1 | 566.14 x 301.86 um (170,895 um2), 1.88:1 | top sign-off (a4d0782) |
-| partition global route | no overflow | 0 after 18 extra rounds with 5% of the tracks kept back (287 left after 50 with 10%); 0 after 17 on the RTL with slots | make bank-grt (7b4be25; with slots 8b52655 and c07b7c5) |
-| partition detailed route | no violation | 169 left after 20 passes, 137 at u_ram3's lower left corner; with slots 7, and 83 after the repair stage's full reroute | make bank-route (7b4be25); make bank-route, make bank-eco (5d1b816) |
-| partition setup and hold, signed off, SS/FF | 0 ps | setup -377.1 ps (507 endpoints, 28.2 ns in all), hold -38.1 ps; -321.3 and -13.0 ps (172.5 ns in all) on the RTL with slots after the full reroute | partition sign-off (98090f9, RTL c4d001c); partition sign-off (5d1b816) |
-| partition clock slew at TT, port register skew at SS | 60 ps, 44 ps | clock slew within; port register skew 61.1 ps at SS (write_data[101] on a level-5 tree buffer); the check passed at 5d1b816 | partition sign-off (98090f9, RTL c4d001c) |
-| partition IR drop | 0.5% | 0.545% VDD, 0.596% VSS at a tree buffer up the third pin channel; 0.66% and 0.73% at 5d1b816 | partition sign-off (98090f9, RTL c4d001c) |
-| partition DRC (layout deck) | clean | 18 markers at u_ram3's lower left corner, where the router left its violations (deck on 63 of 312 windows); 14 at 5d1b816, clean in the build of 8b52655 | partition sign-off (98090f9, RTL c4d001c) |
-| partition LVS | clean | 17 shorts at the same corner (eight at 5d1b816) | partition sign-off (98090f9, RTL c4d001c) |
-| partition power | -- | 55.9 mW | partition sign-off (98090f9, RTL c4d001c) |
+| partition global route | no overflow | 0 after 15 extra rounds with 5% of the tracks kept back (setup -320.3 ps, hold -16.2 ps on the routed estimate); 0 after 17 on the RTL with slots | make bank-grt (0690afe; with slots 8b52655 and c07b7c5) |
+| partition detailed route | no violation | 123 left after 20 passes, 112 at the two corners of the second pin channel's mouth; 169 at 7b4be25; with slots 7, and 83 after the repair stage's full reroute | make bank-route (0690afe, 7b4be25); make bank-route, make bank-eco (5d1b816) |
+| partition setup and hold, signed off, SS/FF | 0 ps | setup -307.0 ps (296 endpoints, 22.2 ns in all), hold -21.9 ps; -377.1 and -38.1 ps at 98090f9; -321.3 and -13.0 ps (172.5 ns in all) on the RTL with slots after the full reroute | partition sign-off (0690afe, RTL c4d001c); partition sign-off (5d1b816) |
+| partition clock slew at TT, port register skew at SS | 60 ps, 44 ps | 32.3 ps, 22.4 ps (61.1 ps at 98090f9, before the tree stage moved write_data[101] from a level-5 tree buffer onto a leaf) | partition sign-off (0690afe, RTL c4d001c) |
+| partition IR drop | 0.5% | 0.309% VDD, 0.371% VSS at a leaf buffer in the third pin channel, with M5 pairs at the channel row ends; 0.545% and 0.596% at 98090f9 | partition sign-off (0690afe, RTL c4d001c) |
+| partition DRC (layout deck) | clean | 8 markers (M4 spacing) at the second pin channel's mouth, where the router left its violations (deck on 63 of 312 windows); 18 at 98090f9, clean in the build of 8b52655 | partition sign-off (0690afe, RTL c4d001c) |
+| partition LVS | clean | 15 shorts at the same corners (17 at 98090f9) | partition sign-off (0690afe, RTL c4d001c) |
+| partition power | -- | 55.9 mW | partition sign-off (0690afe, RTL c4d001c) |
 | partition setup slack after placement, SS, func | no worse than -44 ps | -18.5 ps (22 endpoints, all on the pop) | make bank-place-func (8b52655) |
 | top setup slack after placement, SS, func | no worse than -44 ps | +0.1 ps, no failing endpoint | make top-place-func (8b52655) |
 | top global route | no overflow | 0 after 10 extra rounds (setup -82.7 ps, hold -27.1 ps on the routed estimate) | make top-grt (98090f9; 8dc2e78 before) |
@@ -105,6 +104,9 @@ Closed:
   places the routed partition's abstract, and the clock gate that the tree builder clones gets its
   original's clock, so the top's gate-level, equivalence, RTL, structure, power and macro checks
   pass and its 22 scan chains shift.
+- The partition's clock and IR checks pass at 0690afe: the tree stage moves a register left on a
+  net of leaf buffers onto the nearest leaf (port register skew 22.4 ps against 44.4 ps), and M5
+  pairs at the pin channels' row ends took the static drop to 0.31% and 0.37% against 0.5%.
 - Shift mode: the reset pins are held inactive by the tester, as the specification's test section
   now states, and the shift SDC holds them constant (628e17e).
 - The partition's placement estimate against its routed wires, traced (runs/closure.rst): nets
@@ -122,12 +124,13 @@ Open (signoff/pending gives each row's figure and cause):
   shorts at the descriptor table's fakeregfile, six DRC markers, and the mutant bar (25 of 30, met
   on the RTL without slots by make mutants at 11b5a1b). The floorplan and supply grid changes for
   the table's route (aee3121) and the IR drop (9b4e754) are in the top that is now building.
-- Partition (98090f9, RTL c4d001c): slack (setup -377.1 ps, hold -38.1 ps), port register skew
-  61.1 ps (write_data[101] on a level-5 tree buffer), 1,094 slew pins, 169 router violations with
-  18 DRC markers and 17 LVS shorts at the mouth of the second pin channel, where the global route
-  overflowed with 10% of the tracks kept back, and IR drop 0.55% and 0.60%. Nothing repairs hold
-  or slew after the tree stage, since a repair with new cells needs a reroute, and the partial
-  reroute tried was stopped in its first pass at 10,335 violations (runs/closure.rst).
+- Partition (0690afe, RTL c4d001c): slack (setup -307.0 ps, hold -21.9 ps), 1,097 slew pins,
+  write_data[41]'s load, two scan outputs without a port buffer, and 123 router violations with
+  8 DRC markers and 15 LVS shorts at the two corners of the second pin channel's mouth. 859 nets
+  join cells in two pin channels and run round the macros, which the placement estimate does not
+  see; moving their cells into the band after placement overflowed the global route
+  (runs/closure.rst). Nothing repairs hold or slew after the tree stage, since a repair with new
+  cells needs a reroute, and the partial reroute tried was stopped in its first pass.
 - The top on the partition of 98090f9 reached its global route: repair -55.7 ps, global route
   -82.7 ps and hold -27.1 ps with no overflow (-75.6, -117.0 and -9.2 ps on the flow of 4bfdd8c).
   Its tree stage puts the partition pins at 310 to 319 ps and the top's registers at 613 to
@@ -137,8 +140,6 @@ Open (signoff/pending gives each row's figure and cause):
 - Flat, the core_clk skew is 391.3 ps at SS against 100 ps (make checks at 9402634, before the
   partition feeds); the partition's own registers spread over about 110 ps, so the flat bar needs
   the partition's tree balanced too.
-- The partition grid's M5 pairs at the channel row ends (merged after 7b4be25) are not built; the
-  IR figures of record stay sign-off's 0.66% and 0.73%.
 - The top's own cells are twice the estimate (33,594 synthesized against about 16,000), mostly the
   readers' copies of the broadcast and table word that closed their timing. The specification
   restates the size per unit (Physical targets, Layers, power and size): 105,390 synthesized and

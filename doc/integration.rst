@@ -10,10 +10,13 @@ hard block of 566.082 x 301.86 um in ASAP7, with four bank partitions
 specification*.
 
 Every figure below that comes from a layout names its build. Those of commit
-8b52655 were read from that build's final databases and will be renewed from
-the release build. The ``fakeram_256x128`` and ``fakeregfile_32x46`` macros
-have only a typical timing view, which is read at every corner, so every
-timing figure in these notes and in the views is an estimate.
+8b52655 were read from that build's final databases. The partition's own
+figures come from its build by the flow of 0690afe, and were read from that
+build's final database, stage reports, hand-off views and sign-off run. All
+of them will be renewed from the release build. The ``fakeram_256x128`` and
+``fakeregfile_32x46`` macros have only a typical timing view, which is read
+at every corner, so every timing figure in these notes and in the views is
+an estimate.
 
 
 Clocks
@@ -41,26 +44,28 @@ Insertion delays
 
 The table gives the clock arrival at the registers, counted from the clock
 pin, in func mode with the sign-off driver (``BUFx4_ASAP7_75t_L``) on the
-pin and the routed parasitics of 8b52655. A register's or pin's arrival is
-the middle of its early and late arrival under the 5% derates. Each entry is
-the mean over the registers, with the least and the largest in parentheses,
-in ps. A partition's own tree was timed from its own pin with the same
-driver.
+pin. The top's rows were timed on the routed parasitics of 8b52655. A
+register's or pin's arrival is the middle of its early and late arrival under
+the 5% derates. Each entry is the mean over the registers, with the least and
+the largest in parentheses, in ps. A partition's own tree was timed from its
+own pin with the same driver, on the routed partition of 0690afe and its own
+parasitics.
 
 ===============================  =================  =================  =================
 Clock and sinks                  SS                 TT                 FF
 ===============================  =================  =================  =================
 core_clk, top registers          484 (433 to 583)   382 (339 to 472)   326 (286 to 411)
 core_clk, partition clock pins   82, 302, 305, 343  66, 239, 249, 271  58, 206, 218, 233
-core_clk, partition's own tree   333 (293 to 395)   252 (221 to 308)   205 (180 to 256)
+core_clk, partition's own tree   293 (269 to 352)   221 (202 to 274)   181 (160 to 229)
 smp_clk                          161 (133 to 169)   118 (97 to 127)    95 (78 to 106)
 apb_clk                          181 (168 to 201)   140 (127 to 159)   118 (104 to 136)
 ===============================  =================  =================  =================
 
 The partition clock pins are those of ``u_bank0`` to ``u_bank3``. A
 partition's registers are reached at the sum of its pin arrival and its own
-insertion, so at 8b52655 they stand between about 415 ps (``u_bank0``) and
-675 ps (``u_bank3``) at SS, against 484 ps for the top's registers. That
+insertion. With the pin arrivals of the top of 8b52655 and the own tree of
+the partition of 0690afe, they stand between about 375 ps (``u_bank0``) and
+636 ps (``u_bank3``) at SS, against 484 ps for the top's registers. That
 spread is far over the 100 ps skew limit of the specification, and it is
 open (section *Sign-off status*).
 
@@ -151,8 +156,9 @@ Share               Limit at SS             Last figure
 ==================  ======================  ============================================
 Top                 2.5% (15.8 mV)          not measured, the workload fails on the
                                             final netlist of 8b52655
-Partition           0.5% (3.2 mV)           0.58% on VDD and 0.61% on VSS at 8b52655,
-                                            over the limit
+Partition           0.5% (3.2 mV)           0.31% (1.95 mV) on VDD and 0.37% (2.34 mV)
+                                            on VSS in the sign-off of 0690afe, within
+                                            the limit
 ==================  ======================  ============================================
 
 The load for the drop is the block's own power from the sign-off workload,
@@ -255,25 +261,31 @@ must stay high (inactive) while the chains shift.
 ======  ========  ============  ===============================================
 Chains  Clock     Flops         Contents
 ======  ========  ============  ===============================================
-0-15    core_clk  1,105 or      Chains 4k to 4k+3 run through ``u_bankk`` (k = 0
-                  1,106         to 3) on its chains 0 to 3. Chain 3 of each
-                                partition, and so chains 3, 7, 11 and 15, hold
-                                1,106 flops, the others 1,105.
+0-15    core_clk  1,006 or      Chains 4k to 4k+3 run through ``u_bankk`` (k = 0
+                  1,007         to 3) on its chains 0 to 3. In the partition
+                                of 0690afe chain 0 holds 1,006 flops and the
+                                others 1,007, so chains 0, 4, 8 and 12 hold
+                                1,006 flops and the other twelve 1,007.
 16-19   core_clk  990           Top core logic: readers, descriptor manager,
                                 FIFO read side, host bus, APB core side.
 20      smp_clk   508           Packer and FIFO write side.
 21      apb_clk   103           APB slave.
 ======  ========  ============  ===============================================
 
-The chains hold 22,255 scan flops, 4,421 in each partition and 4,571 in the
-top. A full load takes 1,106 shift cycles, or 110.6 us at 100 MHz. The counts
-come from the stitch reports of both levels in the build of 8b52655, and they
-change with every placement.
+The partition of 0690afe holds 4,027 scan flops. The top of 8b52655 holds
+4,571 of its own, and 22,255 with the partitions of that build. Its own chains
+hold at most 990 flops, so the longest chain runs through a partition, and
+with the partition of 0690afe a full load takes 1,007 shift cycles, or
+100.7 us at 100 MHz. The partition's counts come from its stitch report in
+the build of 0690afe and the top's from the top's stitch report in the build
+of 8b52655. They change with every placement.
 
 Every scan flop passes its QN to the next flop's SI, because the ASAP7 scan
 flops have no Q output. A bit shifted in therefore leaves a chain of odd
-length inverted. At 8b52655 chains 4k, 4k+1 and 4k+2 (k = 0 to 3) and chain
-21 invert, and the tester's patterns must allow for it.
+length inverted. Chains 1 to 3 of the partition of 0690afe have odd length,
+so chains 4k+1, 4k+2 and 4k+3 (k = 0 to 3) invert. Chain 21 of the top of
+8b52655 (103 flops) inverts as well, and the tester's patterns must allow for
+it.
 
 Chain order
 -----------
@@ -289,7 +301,7 @@ needed. A negative-edge flop would go to the end of its chain, and there are
 none. A synchronizer's first stage is never the last flop of a chain,
 because the value it captures can be metastable and would then reach the
 port with no flop after it to settle. Hops that break the slew limit are buffered in the stitch
-stage (36 buffers at the top and 54 in each partition at 8b52655).
+stage (64 buffers in the partition of 0690afe and 36 at the top of 8b52655).
 
 The six top chains are split among the clocks by flop count. The smp_clk
 and apb_clk domains need a chain each, and the four left for core_clk (3,960
@@ -392,6 +404,12 @@ pin, while the top's registers are clocked between 384 and 599 ps in the
 view's own session. The trial of the views on a copy of 8b52655's build,
 with the checks and a read-back of each model in OpenROAD, is recorded in
 the run record *Hand-off views*.
+
+The partition's set of 0690afe was built by ``make handoff-bank`` on that
+build itself and passes its check. Its model gives ``max_clock_tree_path``
+of core_clk as 370.3, 292.1 and 246.7 ps and a mean clock-to-output delay of
+700.5, 496.8 and 382.2 ps at SS, TT and FF. Both are estimates, like every
+timing figure of the views.
 
 The typical-only macro views stand behind the paths that read or write a
 macro, which lie inside each level (the partition's store reads into its
@@ -523,11 +541,16 @@ are open:
   ``host_out_data`` bits (160 to 170) have no arc in any model. Their
   registers lose their clock behind the clock gate that the tree stage cloned
   without a clock. On the next base build, with the flow of 8dc2e78, where the
-  tree stage reconnects such a clone, both sets pass.
-- The clock skew across both levels, the partition's IR drop and the top's
-  timing miss their limits at 8b52655, and the top's IR drop is not
-  measured.
+  tree stage reconnects such a clone, both sets pass. The partition's set of
+  0690afe was built on its build itself (section *Hand-off views*).
+- The clock skew across both levels and the top's timing miss their limits
+  at 8b52655, and the top's IR drop is not measured.
+- The partition's sign-off at 0690afe fails on setup (-307.0 ps at SS), hold
+  (-21.9 ps at FF) and pin slews, and on its routing, DRC and LVS at the mouth
+  of the second pin channel. Its IR drop, over the limit at 8b52655, passes
+  there (section *Power pins*).
 - The sign-off configuration does not name the bump points.
 - The revision is not built, so its pin positions and its views are not
   known yet.
-- Every figure of 8b52655 above will be renewed from the release build.
+- Every figure of 8b52655 and 0690afe above will be renewed from the release
+  build.

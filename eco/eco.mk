@@ -13,15 +13,23 @@ eco-route eco-finish: private TOP_ROUTING_ADJUSTMENT = 0.10
 
 # The changes and their global route, the flow's detailed route, and the
 # moved paths timed on the routed wires, each in a session of its own.
-# Before the changes they are timed on the base's own extraction.
+# Before the changes they are timed on the base's own extraction. When the
+# router stops on a pin without access (DRT-1231), that cell's nets are routed
+# anew and the route runs again, at most four times.
+ECO_ROUTE_TRIES = 5
 eco-route: top-finish
 	$(call run_stage,$(ECO)/route.odb,$(TOP)/eco.odb $(TOP)/final_slow.spef $(TOP)/final_fast.spef \
-	  $(ECO_SDC) $(TOP_FINAL_LIBS) eco/eco.tcl eco/moved.tcl eco/timing.tcl flow/scripts/route.tcl \
-	  flow/scripts/clock.tcl flow/scripts/open.tcl,\
-	  mkdir -p $(ECO) && cp $(TOP)/eco.odb $(ECO)/base.odb && \
+	  $(ECO_SDC) $(TOP_FINAL_LIBS) eco/eco.tcl eco/moved.tcl eco/timing.tcl eco/access.tcl \
+	  flow/scripts/route.tcl flow/scripts/clock.tcl flow/scripts/open.tcl,\
+	  mkdir -p $(ECO) && cp $(TOP)/eco.odb $(ECO)/base.odb && rm -f $(ECO)/reports/eco_access.rpt && \
 	  BASE_PARASITICS="$(TOP)/final_slow.spef $(TOP)/final_fast.spef" $(TOP_REPAIR) \
 	  $(call openroad_stage,sbuf_eco,base,eco/eco.tcl,eco) && \
-	  $(call openroad_stage,sbuf_eco,eco,flow/scripts/route.tcl,route) && \
+	  for try in $$(seq $(ECO_ROUTE_TRIES)); do \
+	    if $(call openroad_stage,sbuf_eco,eco,flow/scripts/route.tcl,route); then break; fi; \
+	    pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO)/route.log); \
+	    if [ -z "$$pins" ] || [ $$try -eq $(ECO_ROUTE_TRIES) ]; then exit 1; fi; \
+	    ACCESS_PINS="$$pins" $(call openroad_stage,sbuf_eco,eco,eco/access.tcl,access_$$try) || exit 1; \
+	  done && \
 	  $(TOP_REPAIR) $(call openroad_stage,sbuf_eco,route,eco/timing.tcl,timing))
 
 eco-finish: eco-route

@@ -102,6 +102,12 @@ sbuf_bank  0690afe    trial global route  --           --             --      43
 sbuf_bank  0690afe    detailed route      -470.8       -66,804.7      -21.9   --         123  --
 sbuf_bank  0690afe    routed repair       -307.0       -22,071.8      -21.9   --         123  14,399
 sbuf_bank  0690afe    sign-off (SS)       -307.0       -22,170        -21.9   --         123  --
+sbuf       0690afe    global placement    +0.8         0.0            --      --         --   121,170
+sbuf       0690afe    clock tree          -139.5       -38,581.7      -148.7  --         --   --
+sbuf       0690afe    repair              -63.2        -1,346.9       +10.0   --         --   121,575
+sbuf       0690afe    global route        -90.2        -16,535.8      -23.7   0          --   121,575
+sbuf       0690afe    detailed route      -133.8       -39,805.6      -25.8   --         0    --
+sbuf       0690afe    routed repair       -36.9        -529.1         -25.8   --         0    121,575
 =========  =========  ==================  ===========  =============  ======  =========  ===  ===========
 
 From 9904193 on, the tree stage groups the scan chains by clock leaf. The
@@ -151,3 +157,5 @@ placement and tree stage read -30.4 and -8.1 ps, and its global route kept
 43,527 edges over after 50 extra rounds (runs/closure.rst). The detailed route
 row of 0690afe is timed on the routed partition's own extraction, before the
 repair stage's threshold voltage swap; its DRC column is the router's count.
+The top's rows of 0690afe are the top built again from its floorplan on that
+partition, every stage on twelve threads, timed the same way after routing.

@@ -15,15 +15,15 @@ FAIL with 21 checks passed, coverage, mutants, clocks (port register skew 22.4 p
 route's -320.3 ps, hold is -21.9 ps at FF, 1,097 pins miss the slew limit, and the detailed route
 left 123 violations (8 DRC markers, 15 LVS shorts) at the two corners of the second pin channel's
 mouth, whose demand is the open floorplan problem. The repair stage on the routed wires swaps
-threshold voltage only and keeps every wire (-470.8 to -307.0 ps). The top's last
-full sign-off is that of a4d0782 on the top of 8dc2e78 and the partition of 8b52655: SIGNOFF FAIL,
-with setup -292 ps, hold -57 ps, port register skew 71 ps, clock slew 135 ps, slew pins, IR drop
-18.8% and 25.3%, ten router violations at the descriptor table (four LVS shorts) and six DRC
-markers open. The top was rebuilt on the new partition up to its global route (runs/closure.rst);
-its tree stage now repairs clock slew itself (38 of 5,692 clock pins over 60 ps against 146 of
-5,749). The floorplan-revision ECO (eco/) was run to GDS
-and a partial sign-off on the top of 8b52655 (runs/eco.rst); it starts from the top's repair stage
-on routed wires and has not run on the new base. Release 1.0 is not made.
+threshold voltage only and keeps every wire (-470.8 to -307.0 ps). The top was rebuilt on that
+partition by the same flow and routed clean, and its repair stage took setup from -133.8 to
+-36.9 ps. Its `signoff run` (0690afe) passes LVS, routing, bench, gate-level, equivalence,
+coverage, mutants and power, and reads setup -41.8 ps at SS (60 endpoints, input budgets and
+u_bank3's return data), hold -25.8 ps at FF, port register skew 100.2 ps, clock slew 166.2 ps at
+`ready_east`, 163 slew pins and IR drop 7.38% and 7.36% at u_bank3 (18.8% and 25.3% at a4d0782);
+its DRC check had not finished when these figures were written. The floorplan-revision ECO (eco/)
+was run to GDS and a partial sign-off on the top of 8b52655 (runs/eco.rst); its run on the new
+base is under way. Release 1.0 is not made.
 
 **RTL freeze** is declared at 446da42. Later RTL changes need a reason from a report, a review or
 a failing test, named in their commit. The request queue proof (runs/queue_proof.rst) is such a
@@ -53,12 +53,12 @@ views and is an estimate.
 | no request reaches a waiting request queue head under the port rules | proof | proved by k-induction at depth 10 | make proof-queue (11b5a1b) |
 | line and branch coverage, whole block | 90% each | 100% and 100% (864 of 864, 465 of 465); 98.8% and 98.4% with the slots | make coverage (9f6c4c1); with the slots make coverage (0941df1) and top sign-off (a4d0782) |
 | branch coverage, partition's own modules | 90% | 100% (48 of 48); 89.2% (66 of 74) with the slots, whose eight arms never act | signoff --only lock,design,bench,coverage,mutants (11b5a1b), and the full partition sign-off (0690afe) passes its coverage check; with the slots partition sign-off (8b52655) |
-| mutants caught, whole block | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; 25 of 30, 14 of 20 with the slots | make mutants (11b5a1b); with the slots top sign-off (a4d0782) |
+| mutants caught, whole block | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors 18, 28 and 102); 25 of 30, 14 of 20 with the slots | top sign-off (0690afe) and make mutants (11b5a1b); with the slots top sign-off (a4d0782) |
 | mutants caught, partition's own draw | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; 25 of 30 before the latency cases of 9f6c4c1; 20 of 30, 13 of 20 with the slots | signoff --only lock,design,bench,mutants (9f6c4c1, and 3793218 before), and the full partition sign-off (0690afe) passes its mutants check with the same survivors 21 and 28; with the slots partition sign-off (8b52655) |
 | no control output unknown after any reset | none | none of 4,619 samples | make four-state (9402634 and 11b5a1b) |
 | scan shift through every chain | all chains | partition 4 of 4 (4,027 flops, longest 1,007); top 22 of 22 (22,255 flops) | make scan-shift-bank on the partition of 0690afe (RTL c4d001c); scan shift script on the top of 8dc2e78 (a4d0782) |
 | partition size, synthesized and placed | about 21,000 cells | 17,957 and 20,772 at `RETURN_DEPTH` 6 (placed with 2,186 taps) | make bank-place (8b52655) |
-| top's own cells, synthesized and placed | about 16,000 (placed about 23,000) | 33,594 synthesized; 52,610 placed with the partitions, fakeregfiles and 7,457 taps | make top-place (8b52655) |
+| top's own cells, synthesized and placed | about 16,000 (placed about 23,000) | 33,602 synthesized; 52,456 placed with the partitions, fakeregfiles and taps | make top-place (0690afe) |
 | partition outline | at most 28,700 um2 | 255.96 x 111.78 um (28,611 um2), 51.1% placed | partition sign-off (8b52655) |
 | top outline | at most 171,000 um2, about 2:1 | 566.14 x 301.86 um (170,895 um2), 1.88:1 | top sign-off (a4d0782) |
 | partition global route | no overflow | 0 after 15 extra rounds with 5% of the tracks kept back (setup -320.3 ps, hold -16.2 ps on the routed estimate); 0 after 17 on the RTL with slots | make bank-grt (0690afe; with slots 8b52655 and c07b7c5) |
@@ -71,13 +71,13 @@ views and is an estimate.
 | partition power | -- | 55.9 mW | partition sign-off (0690afe, RTL c4d001c) |
 | partition setup slack after placement, SS, func | no worse than -44 ps | -18.5 ps (22 endpoints, all on the pop) | make bank-place-func (8b52655) |
 | top setup slack after placement, SS, func | no worse than -44 ps | +0.1 ps, no failing endpoint | make top-place-func (8b52655) |
-| top global route | no overflow | 0 after 10 extra rounds (setup -82.7 ps, hold -27.1 ps on the routed estimate) | make top-grt (98090f9; 8dc2e78 before) |
-| top detailed route | no violation | 10 left after 20 passes, at the descriptor table's fakeregfile | make top-route (8dc2e78) |
-| top setup and hold, signed off, SS/FF, func | 0 ps | setup -292 ps, hold -57 ps | top sign-off (a4d0782) |
-| top clock slew at TT, port register skew at SS | 60 ps, 44 ps | 134.9 ps (17 pins), 71 ps | top sign-off (a4d0782) |
-| top LVS | clean | four shorts at the descriptor table's fakeregfile | top sign-off (a4d0782) |
-| top IR drop | 2.5% | 18.8% VDD, 25.3% VSS at the FIFO's fakeregfiles | top sign-off (a4d0782) |
-| top DRC (layout deck) | clean | six markers: four M4.AUX.3 at the router's leftovers by the descriptor table, two M4.W.5 (deck on 354 of 1,767 windows) | top sign-off (a4d0782) |
+| top global route | no overflow | 0 after 11 extra rounds (setup -90.2 ps, hold -23.7 ps on the routed estimate) | make top-grt (0690afe; 98090f9 and 8dc2e78 before) |
+| top detailed route | no violation | 0 after 14 passes (ten at the descriptor table's fakeregfile at 8dc2e78) | make top-route (0690afe) |
+| top setup and hold, signed off, SS/FF, func | 0 ps | setup -41.8 ps (60 endpoints, 0.76 ns in all), hold -25.8 ps; -292 and -57 ps at a4d0782 | top sign-off (0690afe) |
+| top clock slew at TT, port register skew at SS | 60 ps, 44 ps | 166.2 ps (23 pins, worst ready_east), 100.2 ps (377 of 1,258 port registers, the host bus second stage) | top sign-off (0690afe) |
+| top LVS | clean | clean (four shorts at the descriptor table at a4d0782) | top sign-off (0690afe) |
+| top IR drop | 2.5% | 7.38% VDD, 7.36% VSS at u_bank3, fed over the M9 pin shapes; 18.8% and 25.3% at the FIFO's fakeregfiles at a4d0782 | top sign-off (0690afe) |
+| top DRC (layout deck) | clean | not finished in the run of 0690afe when this table was written; six markers at a4d0782 (four M4.AUX.3 by the descriptor table, two M4.W.5) | top sign-off (a4d0782) |
 | flat skew and timing across both levels | 100 ps skew, 0 ps slack | skew 391.3 ps at SS; setup -501.6 ps at SS (the partition's own paths), hold -73.3 ps at FF; clock slew over 60 ps at 300 pins, worst 409 ps | make checks (9402634) |
 | protocol models | no error, bound held | no error, bound reached exactly | make model (4c72f62) |
 
@@ -118,12 +118,12 @@ Closed:
   runs/handoff.rst, doc/integration.rst).
 
 Open (signoff/pending gives each row's figure and cause):
-- Top (base, a4d0782): setup -292 ps at SS (the partitions' return data to the readers' output
-  registers), hold -57 ps at FF, port register skew 71 ps, clock slew 135 ps on 17 pins, 125 slew
-  pins, IR drop 18.8% and 25.3% at the FIFO's fakeregfiles, ten router violations with four LVS
-  shorts at the descriptor table's fakeregfile, six DRC markers, and the mutant bar (25 of 30, met
-  on the RTL without slots by make mutants at 11b5a1b). The floorplan and supply grid changes for
-  the table's route (aee3121) and the IR drop (9b4e754) are in the top that is now building.
+- Top (0690afe, on the partition of 0690afe): setup -41.8 ps at SS (input budgets of scan_in[12]
+  and rd1_cmd_valid, u_bank3's return data to reader 0's output registers), hold -25.8 ps at FF (a
+  scan hop in reader 0), port register skew 100.2 ps (the host bus second stage), clock slew
+  166.2 ps on 23 pins (worst `ready_east`), 163 slew pins and one capacitance pin, IR drop 7.38% and
+  7.36% at u_bank3, the partition's own FAIL, and its DRC, which had not finished when this list was
+  written. LVS and routing are clean.
 - Partition (0690afe, RTL c4d001c): slack (setup -307.0 ps, hold -21.9 ps), 1,097 slew pins,
   write_data[41]'s load, two scan outputs without a port buffer, and 123 router violations with
   8 DRC markers and 15 LVS shorts at the two corners of the second pin channel's mouth. 859 nets
@@ -131,12 +131,6 @@ Open (signoff/pending gives each row's figure and cause):
   see; moving their cells into the band after placement overflowed the global route
   (runs/closure.rst). Nothing repairs hold or slew after the tree stage, since a repair with new
   cells needs a reroute, and the partial reroute tried was stopped in its first pass.
-- The top on the partition of 98090f9 reached its global route: repair -55.7 ps, global route
-  -82.7 ps and hold -27.1 ps with no overflow (-75.6, -117.0 and -9.2 ps on the flow of 4bfdd8c).
-  Its tree stage puts the partition pins at 310 to 319 ps and the top's registers at 613 to
-  765 ps at SS; 38 of 5,692 clock pins are over 60 ps in the stage, worst `ready_east` (213 ps at
-  global route), mostly where a chain has to cross a north partition. Its detailed route, repair
-  stage on routed wires, GDS and sign-off are open.
 - Flat, the core_clk skew is 391.3 ps at SS against 100 ps (make checks at 9402634, before the
   partition feeds); the partition's own registers spread over about 110 ps, so the flat bar needs
   the partition's tree balanced too.
@@ -151,6 +145,10 @@ Open (signoff/pending gives each row's figure and cause):
   removals are counted apart), route clean. Its partial sign-off fails on the base's own misses
   (the clone, slack) and, from the ECO, port register skew 72.6 ps (base 56.1 ps). On the base of
   8dc2e78 its route had not ended. DRC, the function group, rtl, power and IR were not run on it.
+  On the base of 0690afe, `make eco-finish` stopped in its detailed route on a pin without access
+  (DRT-1231, the scan enable of a reader register that the ECO did not touch); the stage now takes
+  the wires off that cell's data nets, gives them new guides and routes again (eco/access.tcl, at
+  most four times), and the rerun got past that pin. Its result is not in this README yet.
   In signoff/sbuf_eco.toml the locked port entries of the base come first and bind, so the sdc
   check judged the revision's budgets against the base's (host bus inputs and reader outputs at
   least 355 ps, host bus outputs at least 400 ps), which the revised 425, 445 and 400 ps meet; the
@@ -184,7 +182,11 @@ yices for the request queue proof, KLayout for the GDS, and rumur for the protoc
 | `make early` | `signoff run --early` on both levels |
 | `make check-floorplan` | the partition's floorplan and scan targets |
 
-`build/` holds every result. Stages rerun when the content of their inputs changes.
+`build/` holds every result. Stages rerun when the content of their inputs changes. A stage's
+thread count (`NUM_CORES`, 12 by default) is part of its command, and runs repeat exactly only at
+the same count. The build of 0690afe ran the partition through its global route on eight threads
+and every later stage of both levels on twelve, so a clean `make signoff` at the default may give
+slightly different figures.
 
 ## Layout
 

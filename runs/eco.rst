@@ -307,6 +307,54 @@ five passes and was still running, so the routed result, the count after
 routing, the moved paths on the routed wires, sign-off and the own checks
 of this base are not in it.
 
+Base of 0690afe, by make
+------------------------
+
+``make eco-finish`` ran end to end, with eight threads, on the routed and
+repaired top of 0690afe (the top built on the partition of 0690afe). Its
+first run stopped two minutes into the detailed route::
+
+    [ERROR DRT-1231] Pin u_reader0.u_order.select\[7\].low\[0\]$_DFFE_PN_/SE does not have access point
+
+That register is not one the ECO moves. The route step now takes the wires
+off the data nets of any cell that the router names so (``eco/access.tcl``),
+gives those nets new guides by an incremental global route, and routes
+again, at most four times. The second run needed one such round (four nets,
+``eco_access.rpt``), and its route ended clean after 25 minutes.
+
+==================================  =====
+Cells (fill, decap and taps aside)  count
+==================================  =====
+added                               98
+resized                             2
+moved                               686
+added, resized or moved             786
+removed (repeaters)                 804
+clock and macro cells changed       0
+==================================  =====
+
+157 registers took another leaf, 8 clock cells were left without a load,
+and 1,236 nets were routed again. The moved paths, in ps, before the ECO on
+the base's own extraction and after it on the routed wires (the stage's
+``eco_before_moved.rpt`` and ``eco_after_moved.rpt``):
+
+=================================  ===========  ==========  ==========  =========
+Paths                              setup SS,    setup SS,   hold FF,    hold FF,
+                                   before       after       before      after
+=================================  ===========  ==========  ==========  =========
+into the moved registers           +8.0         +3.3        +14.8       +31.8
+first to second stage              +8.0         +3.3        +220.9      +212.1
+second stage to the pins           +41.3        +296.7      +27.2       -5.8
+``ready_east`` to ``ready_west``   +193.7       +248.8      +292.3      +259.4
+=================================  ===========  ==========  ==========  =========
+
+The pins' setup gain is the revised output budget and the removed repeater
+chains. The new hold miss at the pins (``host_out_data[215]``, -5.8 ps at
+FF) comes from the same shorter paths, and the ECO's hold repair did not
+reach it. Over the whole top the stage reads setup -37.4 ps (base -36.9 ps)
+and hold -25.8 ps (base -25.8 ps). The revision's sign-off, its own checks
+and its scan shift were started after this and are not in this section.
+
 Not run or open
 ---------------
 

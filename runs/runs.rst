@@ -108,6 +108,7 @@ sbuf       0690afe    repair              -63.2        -1,346.9       +10.0   --
 sbuf       0690afe    global route        -90.2        -16,535.8      -23.7   0          --   121,575
 sbuf       0690afe    detailed route      -133.8       -39,805.6      -25.8   --         0    --
 sbuf       0690afe    routed repair       -36.9        -529.1         -25.8   --         0    121,575
+sbuf_eco   0690afe    detailed route      -37.4        --             -25.8   --         0    --
 =========  =========  ==================  ===========  =============  ======  =========  ===  ===========
 
 From 9904193 on, the tree stage groups the scan chains by clock leaf. The
@@ -159,3 +160,5 @@ row of 0690afe is timed on the routed partition's own extraction, before the
 repair stage's threshold voltage swap; its DRC column is the router's count.
 The top's rows of 0690afe are the top built again from its floorplan on that
 partition, every stage on twelve threads, timed the same way after routing.
+The ECO row of 0690afe is ``make eco-finish`` on that top (eight threads),
+timed on the revision's routed wires (runs/eco.rst).

@@ -22,8 +22,8 @@ coverage, mutants and power, and reads setup -41.8 ps at SS (60 endpoints, input
 u_bank3's return data), hold -25.8 ps at FF, port register skew 100.2 ps, clock slew 166.2 ps at
 `ready_east`, 163 slew pins and IR drop 7.38% and 7.36% at u_bank3 (18.8% and 25.3% at a4d0782);
 its DRC check had not finished when these figures were written. The floorplan-revision ECO (eco/)
-was run to GDS and a partial sign-off on the top of 8b52655 (runs/eco.rst); its run on the new
-base is under way. Release 1.0 is not made.
+was run to GDS and a partial sign-off on the top of 8b52655, and by `make eco-finish` to GDS on the
+new base, routed clean with 786 cells changed (runs/eco.rst); its sign-off there is not recorded yet. Release 1.0 is not made.
 
 **RTL freeze** is declared at 446da42. Later RTL changes need a reason from a report, a review or
 a failing test, named in their commit. The request queue proof (runs/queue_proof.rst) is such a
@@ -148,7 +148,10 @@ Open (signoff/pending gives each row's figure and cause):
   On the base of 0690afe, `make eco-finish` stopped in its detailed route on a pin without access
   (DRT-1231, the scan enable of a reader register that the ECO did not touch); the stage now takes
   the wires off that cell's data nets, gives them new guides and routes again (eco/access.tcl, at
-  most four times), and the rerun got past that pin. Its result is not in this README yet.
+  most four times). The rerun routed clean: 786 cells added, resized or moved against 1,500 and
+  804 repeaters removed (`make eco-count`), moved paths to the pins +41.3 to +296.7 ps at SS and a
+  new hold miss of -5.8 ps at FF on `host_out_data[215]` (runs/eco.rst). Its sign-off was started
+  after that and is not in this README.
   In signoff/sbuf_eco.toml the locked port entries of the base come first and bind, so the sdc
   check judged the revision's budgets against the base's (host bus inputs and reader outputs at
   least 355 ps, host bus outputs at least 400 ps), which the revised 425, 445 and 400 ps meet; the

@@ -58,7 +58,7 @@ views and is an estimate.
 | no control output unknown after any reset | none | none of 4,619 samples | make four-state (9402634 and 11b5a1b) |
 | scan shift through every chain | all chains | partition 4 of 4 (4,027 flops, longest 1,007); top 22 of 22 (22,255 flops) | make scan-shift-bank on the partition of 0690afe (RTL c4d001c); scan shift script on the top of 8dc2e78 (a4d0782) |
 | partition size, synthesized and placed | about 21,000 cells | 17,957 and 20,772 at `RETURN_DEPTH` 6 (placed with 2,186 taps) | make bank-place (8b52655) |
-| top's own cells, synthesized and placed | about 16,000 (placed about 23,000) | 33,602 synthesized; 52,456 placed with the partitions, fakeregfiles and taps | make top-place (0690afe) |
+| top's own cells, synthesized and placed | about 16,000 (placed about 23,000) | 33,594 synthesized; 52,456 placed with the partitions, fakeregfiles and taps | top sign-off size check and make top-place (0690afe) |
 | partition outline | at most 28,700 um2 | 255.96 x 111.78 um (28,611 um2), 51.1% placed | partition sign-off (8b52655) |
 | top outline | at most 171,000 um2, about 2:1 | 566.14 x 301.86 um (170,895 um2), 1.88:1 | top sign-off (a4d0782) |
 | partition global route | no overflow | 0 after 15 extra rounds with 5% of the tracks kept back (setup -320.3 ps, hold -16.2 ps on the routed estimate); 0 after 17 on the RTL with slots | make bank-grt (0690afe; with slots 8b52655 and c07b7c5) |

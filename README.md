@@ -20,8 +20,8 @@ partition by the same flow and routed clean, and its repair stage took setup fro
 -36.9 ps. Its `signoff run` (0690afe) passes LVS, routing, bench, gate-level, equivalence,
 coverage, mutants and power, and reads setup -41.8 ps at SS (60 endpoints, input budgets and
 u_bank3's return data), hold -25.8 ps at FF, port register skew 100.2 ps, clock slew 166.2 ps at
-`ready_east`, 163 slew pins and IR drop 7.38% and 7.36% at u_bank3 (18.8% and 25.3% at a4d0782);
-its DRC check had not finished when these figures were written. The floorplan-revision ECO (eco/)
+`ready_east`, 163 slew pins, IR drop 7.38% and 7.36% at u_bank3 (18.8% and 25.3% at a4d0782) and
+ten DRC markers (M4 spacing): SIGNOFF FAIL with 22 checks passed. The floorplan-revision ECO (eco/)
 was run to GDS and a partial sign-off on the top of 8b52655, and by `make eco-finish` to GDS on the
 new base, routed clean with 786 cells changed (runs/eco.rst); its sign-off there is not recorded yet. Release 1.0 is not made.
 
@@ -77,7 +77,7 @@ views and is an estimate.
 | top clock slew at TT, port register skew at SS | 60 ps, 44 ps | 166.2 ps (23 pins, worst ready_east), 100.2 ps (377 of 1,258 port registers, the host bus second stage) | top sign-off (0690afe) |
 | top LVS | clean | clean (four shorts at the descriptor table at a4d0782) | top sign-off (0690afe) |
 | top IR drop | 2.5% | 7.38% VDD, 7.36% VSS at u_bank3, fed over the M9 pin shapes; 18.8% and 25.3% at the FIFO's fakeregfiles at a4d0782 | top sign-off (0690afe) |
-| top DRC (layout deck) | clean | not finished in the run of 0690afe when this table was written; six markers at a4d0782 (four M4.AUX.3 by the descriptor table, two M4.W.5) | top sign-off (a4d0782) |
+| top DRC (layout deck) | clean | ten markers, M4 spacing (two M4.S.1, eight M4.S.2) where the router reported none (deck on 354 of 1,767 windows); six at a4d0782 | top sign-off (0690afe) |
 | flat skew and timing across both levels | 100 ps skew, 0 ps slack | skew 391.3 ps at SS; setup -501.6 ps at SS (the partition's own paths), hold -73.3 ps at FF; clock slew over 60 ps at 300 pins, worst 409 ps | make checks (9402634) |
 | protocol models | no error, bound held | no error, bound reached exactly | make model (4c72f62) |
 
@@ -122,8 +122,8 @@ Open (signoff/pending gives each row's figure and cause):
   and rd1_cmd_valid, u_bank3's return data to reader 0's output registers), hold -25.8 ps at FF (a
   scan hop in reader 0), port register skew 100.2 ps (the host bus second stage), clock slew
   166.2 ps on 23 pins (worst `ready_east`), 163 slew pins and one capacitance pin, IR drop 7.38% and
-  7.36% at u_bank3, the partition's own FAIL, and its DRC, which had not finished when this list was
-  written. LVS and routing are clean.
+  7.36% at u_bank3, the partition's own FAIL, and ten DRC markers (M4 spacing) where the router
+  reported none. LVS and routing are clean.
 - Partition (0690afe, RTL c4d001c): slack (setup -307.0 ps, hold -21.9 ps), 1,097 slew pins,
   write_data[41]'s load, two scan outputs without a port buffer, and 123 router violations with
   8 DRC markers and 15 LVS shorts at the two corners of the second pin channel's mouth. 859 nets

@@ -352,8 +352,20 @@ The pins' setup gain is the revised output budget and the removed repeater
 chains. The new hold miss at the pins (``host_out_data[215]``, -5.8 ps at
 FF) comes from the same shorter paths, and the ECO's hold repair did not
 reach it. Over the whole top the stage reads setup -37.4 ps (base -36.9 ps)
-and hold -25.8 ps (base -25.8 ps). The revision's sign-off, its own checks
-and its scan shift were started after this and are not in this section.
+and hold -25.8 ps (base -25.8 ps).
+
+The revision's sign-off (four jobs) failed its frozen check on 42 clock
+feed buffers, swapped to SLVT by the base's own repair stage: the check
+started from the base's detailed route, while the ECO starts from the
+database after that stage. Its start is now the base's ``eco.odb``. Run
+alone on that (``--only frozen``), the check listed two real changes: the
+base's clone of the second stage's gate 5 and its split buffer
+``clock_split_6`` keep their places and masters but lose every load, because
+the clone's 11 registers rejoin leaves of gate 14 beside their new places.
+The two cells are listed under ``frozen.except`` with that reason, and the
+check then passes. They are dead clock cells that still switch, a weakness
+of the revision. The rest of that sign-off run, the own checks and the scan
+shift of the revision are not in this section.
 
 Not run or open
 ---------------

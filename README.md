@@ -78,7 +78,7 @@ views and is an estimate.
 | top LVS | clean | clean (four shorts at the descriptor table at a4d0782) | top sign-off (0690afe) |
 | top IR drop | 2.5% | 7.38% VDD, 7.36% VSS at u_bank3, fed over the M9 pin shapes; 18.8% and 25.3% at the FIFO's fakeregfiles at a4d0782 | top sign-off (0690afe) |
 | top DRC (layout deck) | clean | ten markers, M4 spacing (two M4.S.1, eight M4.S.2) where the router reported none (deck on 354 of 1,767 windows); six at a4d0782 | top sign-off (0690afe) |
-| flat skew and timing across both levels | 100 ps skew, 0 ps slack | skew 391.3 ps at SS; setup -501.6 ps at SS (the partition's own paths), hold -73.3 ps at FF; clock slew over 60 ps at 300 pins, worst 409 ps | make checks (9402634) |
+| flat skew and timing across both levels | 100 ps skew, 0 ps slack | skew 214.3 ps at SS (391.3 ps at 9402634); setup -304.8 ps at SS (the partition's own paths), hold -28.9 ps at FF; clock slew over 60 ps at 286 pins, worst 169.8 ps at ready_east; Vt mix passes (SLVT 9.7% at the top, 10.1% in each partition) | make checks (0690afe) |
 | protocol models | no error, bound held | no error, bound reached exactly | make model (4c72f62) |
 
 ## What is closed and what is open
@@ -131,9 +131,10 @@ Open (signoff/pending gives each row's figure and cause):
   see; moving their cells into the band after placement overflowed the global route
   (runs/closure.rst). Nothing repairs hold or slew after the tree stage, since a repair with new
   cells needs a reroute, and the partial reroute tried was stopped in its first pass.
-- Flat, the core_clk skew is 391.3 ps at SS against 100 ps (make checks at 9402634, before the
-  partition feeds); the partition's own registers spread over about 110 ps, so the flat bar needs
-  the partition's tree balanced too.
+- Flat, the core_clk skew is 214.3 ps at SS against 100 ps (make checks at 0690afe; 391.3 ps at
+  9402634): the top's registers spread over 185.8 ps and the partition's own over 89.0 ps, so the
+  flat bar needs both trees balanced tighter. The same run reads flat setup -304.8 ps at SS, hold
+  -28.9 ps at FF and 286 clock pins over 60 ps.
 - The top's own cells are twice the estimate (33,594 synthesized against about 16,000), mostly the
   readers' copies of the broadcast and table word that closed their timing. The specification
   restates the size per unit (Physical targets, Layers, power and size): 105,390 synthesized and

@@ -55,8 +55,8 @@ views and is an estimate.
 | branch coverage, partition's own modules | 90% | 100% (48 of 48); 89.2% (66 of 74) with the slots, whose eight arms never act | signoff --only lock,design,bench,coverage,mutants (11b5a1b), and the full partition sign-off (0690afe) passes its coverage check; with the slots partition sign-off (8b52655) |
 | mutants caught, whole block | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors 18, 28 and 102); 25 of 30, 14 of 20 with the slots | top sign-off (0690afe) and make mutants (11b5a1b); with the slots top sign-off (a4d0782) |
 | mutants caught, partition's own draw | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; 25 of 30 before the latency cases of 9f6c4c1; 20 of 30, 13 of 20 with the slots | signoff --only lock,design,bench,mutants (9f6c4c1, and 3793218 before), and the full partition sign-off (0690afe) passes its mutants check with the same survivors 21 and 28; with the slots partition sign-off (8b52655) |
-| no control output unknown after any reset | none | none of 4,619 samples | make four-state (9402634 and 11b5a1b) |
-| scan shift through every chain | all chains | partition 4 of 4 (4,027 flops, longest 1,007); top 22 of 22 (22,255 flops) | make scan-shift-bank on the partition of 0690afe (RTL c4d001c); scan shift script on the top of 8dc2e78 (a4d0782) |
+| no control output unknown after any reset | none | none of 4,619 samples | make four-state (9402634, 11b5a1b and 14d26c6) |
+| scan shift through every chain | all chains | partition 4 of 4 (4,027 flops, longest 1,007); top 22 of 22 (20,679 flops, longest 1,007) | make scan-shift-bank and make scan-shift-top on the build of 0690afe (RTL c4d001c) |
 | partition size, synthesized and placed | about 21,000 cells | 17,957 and 20,772 at `RETURN_DEPTH` 6 (placed with 2,186 taps) | make bank-place (8b52655) |
 | top's own cells, synthesized and placed | about 16,000 (placed about 23,000) | 33,594 synthesized; 52,456 placed with the partitions, fakeregfiles and taps | top sign-off size check and make top-place (0690afe) |
 | partition outline | at most 28,700 um2 | 255.96 x 111.78 um (28,611 um2), 51.1% placed | partition sign-off (8b52655) |

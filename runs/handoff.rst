@@ -186,3 +186,25 @@ Not checked
   back against the netlist.
 - Every figure here rests on the typical-only views of the fakeram and
   fakeregfile macros, and is an estimate.
+
+Sets of the build of 0690afe
+----------------------------
+
+On the build of 0690afe itself (not a copy) the three targets ran with two
+threads, the flow's own stages kept from running with ``make -o``::
+
+    make -o bank-views handoff-bank NUM_CORES=2
+    make -o top-finish -o bank-views -o bank-finish -o eco-finish -o eco-route -o handoff-bank NUM_CORES=2 handoff-top handoff-eco
+
+Each set passed its check. The models give these ``max_clock_tree_path``
+figures for core_clk at SS, TT and FF, in ps (estimates, on the typical-only
+macro views):
+
+==============================  =======  =======  =======
+set                             SS       TT       FF
+==============================  =======  =======  =======
+partition (base and revision)   370.3    292.1    246.7
+top                             765.3    586.2    493.5
+revision                        766.1    586.9    488.5
+==============================  =======  =======  =======
+

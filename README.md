@@ -163,9 +163,11 @@ Open (signoff/pending gives each row's figure and cause):
   least 355 ps, host bus outputs at least 400 ps), which the revised 425, 445 and 400 ps meet; the
   revised budgets act through constraints/sbuf_eco.sdc, by which the slack check and the own flat
   timing were timed.
-- Hand-off views: `make handoff` builds both levels' sets and checks them (runs/handoff.rst); the
-  revision's set needs a finished `eco-finish`. Release 1.0 is not made, since no level is signed
-  off and `make signoff` has not run whole from a clean checkout.
+- Hand-off views: on the build of 0690afe, `make handoff-bank`, `handoff-top` and `handoff-eco`
+  built all three sets and each passed its check (core_clk `max_clock_tree_path` 370.3 ps in the
+  partition, 765.3 ps at the top and 766.1 ps in the revision at SS; runs/handoff.rst). Release 1.0
+  is not made, since no level is signed off and `make signoff` has not run whole from a clean
+  checkout (its stages took about five hours of machine time in this build).
 
 ## Use
 

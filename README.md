@@ -167,7 +167,7 @@ Open (signoff/pending gives each row's figure and cause):
   built all three sets and each passed its check (core_clk `max_clock_tree_path` 370.3 ps in the
   partition, 765.3 ps at the top and 766.1 ps in the revision at SS; runs/handoff.rst). Release 1.0
   is not made, since no level is signed off and `make signoff` has not run whole from a clean
-  checkout (its stages took about five hours of machine time in this build).
+  checkout (its steps, one after the other, would take about seven hours at the times of this build).
 
 ## Use
 

@@ -364,8 +364,27 @@ base's clone of the second stage's gate 5 and its split buffer
 the clone's 11 registers rejoin leaves of gate 14 beside their new places.
 The two cells are listed under ``frozen.except`` with that reason, and the
 check then passes. They are dead clock cells that still switch, a weakness
-of the revision. The rest of that sign-off run, the own checks and the scan
-shift of the revision are not in this section.
+of the revision.
+
+The whole run (70 minutes) ended SIGNOFF FAIL with 23 checks passed, LVS,
+routing, bench, gate-level, equivalence, coverage, mutants, power and the
+sdc check among them. Besides the frozen check above it failed:
+
+- slack: setup -42.6 ps at SS (59 endpoints), the base's own misses; hold
+  -25.8 ps at FF, the base's scan hop; output hold -9.9 ps at FF at
+  ``host_out_data[215]`` (21 endpoints) and -0.1 ps at TT, from the ECO's
+  shorter paths to the new pins.
+- clocks: port register skew 99.8 ps at SS (base 100.2 ps), clock slew
+  106.4 ps at TT on 23 pins at ``ready_east`` (base 166.2 ps).
+- electrical (164 slew pins, base 163), IR (7.38% and 7.36%, as the base),
+  DRC (the base's ten M4 spacing markers), and levels (the partition's own
+  FAIL).
+- record: ``runs/signoff.csv`` had no figures of the revision yet; they were
+  written with ``--only ... --record`` after the run.
+
+The revision's own checks (``make checks-eco``) and scan shift
+(``make scan-shift-eco``) were started after this run and had not finished
+when this record was written.
 
 Not run or open
 ---------------

@@ -154,10 +154,12 @@ Open (signoff/pending gives each row's figure and cause):
   new hold miss of -5.8 ps at FF on `host_out_data[215]` (runs/eco.rst). Its frozen check now
   starts from the database that the ECO starts from, and lists under `frozen.except`, with the
   reason, the base's clone of gate 5 and `clock_split_6`, which keep their places and masters but
-  lose every load (dead clock cells that still switch). `--only frozen` passes. In the revision's
-  sign-off run so far, setup is -42.6 ps at SS (the base's misses), output hold at
-  `host_out_data[215]` -9.9 ps at FF (21 endpoints), port register skew 99.8 ps; its DRC and the
-  revision's own checks and scan shift had not finished when this was written.
+  lose every load (dead clock cells that still switch). `--only frozen` passes. The revision's
+  `signoff run` (0690afe) ended SIGNOFF FAIL with 23 checks passed: setup -42.6 ps at SS (the
+  base's misses), output hold -9.9 ps at FF at `host_out_data[215]` (21 endpoints, from the ECO),
+  port register skew 99.8 ps, clock slew 106.4 ps at `ready_east`, and the base's slew pins, IR
+  drop, DRC markers and partition FAIL. The revision's own checks and scan shift had not finished
+  when this was written.
   In signoff/sbuf_eco.toml the locked port entries of the base come first and bind, so the sdc
   check judged the revision's budgets against the base's (host bus inputs and reader outputs at
   least 355 ps, host bus outputs at least 400 ps), which the revised 425, 445 and 400 ps meet; the

@@ -382,9 +382,13 @@ sdc check among them. Besides the frozen check above it failed:
 - record: ``runs/signoff.csv`` had no figures of the revision yet; they were
   written with ``--only ... --record`` after the run.
 
-The revision's own checks (``make checks-eco``) and scan shift
-(``make scan-shift-eco``) were started after this run and had not finished
-when this record was written.
+``make checks-eco`` on the revision's sign-off outputs, timed by its own SDC,
+read flat setup -304.8 ps at SS (the partition's own paths, as in the base)
+and hold -29.0 ps at FF, flat core_clk skew 215.1 ps at SS (base 214.3 ps),
+283 clock pins over 60 ps at SS (worst 162.3 ps at a partition's clock gate;
+base 286), and passed Vt mix. The revision's scan shift
+(``make scan-shift-eco``) was started after that and had not finished when
+this record was written.
 
 Not run or open
 ---------------

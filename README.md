@@ -33,10 +33,9 @@ c4d001c, the one RTL change since the freeze. Sign-off runs named in this README
 
 ![Routed top level, cell density](runs/sbuf_final.png)
 
-The picture is the routed top of the base build of 8dc2e78 (`make top-final-picture`, cell
-density, reduced to 32 colours): four partitions around the spine, the readers' lanes dense in the
-spine's middle, the four blocks of reader output registers 140 um west of the east column, and the
-port columns at the west and east edges. The placements of 8b52655 are `runs/sbuf_place.png` and
+The picture is the routed top of the build of 0690afe (`make top-final-picture`, cell density,
+reduced to 32 colours): four partitions around the spine, the readers' lanes dense in the spine's
+middle, and the port columns at the west and east edges. The placements of 8b52655 are `runs/sbuf_place.png` and
 `runs/sbuf_bank_place.png`; the routed partition of 0690afe on the RTL without slots is `runs/sbuf_bank_final.png` (`make bank-final-picture`, cell density), the second pin channel's mouth at its lower edge between the second and third macros.
 
 ## Targets and results

@@ -75,7 +75,7 @@ sbuf_bank_settings = SDC_FILE=$(BANK_SDC) \
   MACRO_LEFS=$(ASAP7)/lef/fakeram_256x128.lef \
   MACRO_LIBS=$(ASAP7)/lib/NLDM/fakeram_256x128.lib \
   MAX_ROUTING_LAYER=M5 PLACE_DENSITY=0.45 \
-  ROUTING_ADJUSTMENT=0.05
+  ROUTING_ADJUSTMENT=0.05 CHANNEL_SPLIT=1
 
 .PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-abstract
 
@@ -100,7 +100,7 @@ bank-scan: bank-pdn
 
 bank-place: bank-scan
 	$(call run_stage,$(BANK)/place.odb,$(BANK)/scan.odb $(BANK_SDC) flow/scripts/place.tcl \
-	  flow/scripts/check_layout.tcl flow/scripts/open.tcl,\
+	  flow/scripts/channel_split.tcl flow/scripts/check_layout.tcl flow/scripts/open.tcl,\
 	  $(call openroad_stage,sbuf_bank,scan,flow/scripts/place.tcl,place))
 
 bank-abstract: bank-stitch
@@ -148,7 +148,7 @@ bank-stitch: bank-place
 
 bank-cts: bank-stitch
 	$(call run_stage,$(BANK)/cts.odb,$(BANK)/stitch.odb $(BANK_SDC) flow/scripts/cts.tcl \
-	  flow/scripts/clock.tcl flow/scripts/scan_reorder.tcl flow/scripts/open.tcl,\
+	  flow/scripts/channel_split.tcl flow/scripts/clock.tcl flow/scripts/scan_reorder.tcl flow/scripts/open.tcl,\
 	  $(BANK_REPAIR) $(call openroad_stage,sbuf_bank,stitch,flow/scripts/cts.tcl,cts))
 
 # Global route without repair: see GRT_REPAIR in the stage's script.

@@ -54,6 +54,24 @@ foreach macro $macros {
   }
 }
 
+# STRIP ABOVE THE MACROS
+# The macros stand 0.56 um below the die's north edge, and that strip keeps
+# its M2 to M4 tracks. On the global route of the partition of 0690afe, 51
+# nets ran along it (2,290 um), up one pin channel to the edge, over the
+# macros and down another; the worst path of the channel split's trial was
+# one of them (60.5 fF for 27.1 estimated). Over each macro the strip is
+# closed on M1 to M4, so that a wire between channels takes the band, as the
+# placement estimate and the channel split assume. The pin channels keep
+# the strip for the macros' clock pins at their upper corners.
+set die_top [ord::microns_to_dbu $die_height]
+foreach macro $macros {
+  set box [[[ord::get_db_block] findInst $macro] getBBox]
+  foreach layer {M1 M2 M3 M4} {
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [$box yMax] [$box xMax] $die_top
+  }
+}
+
 # ROWS AND TAPS
 # Rows stay in the band and beside the macros' read data pins, which are the
 # lower 37 um of each pin edge. Logic higher up in a channel would connect to

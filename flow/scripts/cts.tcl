@@ -227,8 +227,39 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 # Scan flops may be sized up. A head select's SDFHx1 took 124 ps into a 13 fF wire.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*}
+# In the partition, nets that the tree stage's moves and the scan order took
+# into a second pin channel are split as in placement (channel_split.tcl),
+# before and after setup repair.
+# Setup repair keeps those buffers, and nets split after it get design repair
+# and a second pass of setup repair, as in placement.
+set channel_split [expr {[info exists ::env(CHANNEL_SPLIT)] && $::env(CHANNEL_SPLIT)}]
+proc split_channels {label} {
+  if {!$::channel_split} {
+    return 0
+  }
+  if {[llength [info procs split_channel_nets]] == 0} {
+    source $::env(FLOW_DIR)/scripts/channel_split.tcl
+  }
+  return [split_channel_nets $::env(WORK_DIR)/reports/cts_channel_split.rpt $label]
+}
+set keep_buffers [expr {$channel_split ? "-skip_buffer_removal" : ""}]
+file delete $reports/cts_channel_split.rpt
+if {[split_channels "tree"] > 0} {
+  estimate_parasitics -placement
+  repair_design
+}
 estimate_parasitics -placement
-repair_timing -setup -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 80
+repair_timing -setup -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 80 {*}$keep_buffers
+if {[split_channels "tree, setup repair"] > 0} {
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 80 {*}$keep_buffers
+  if {[split_channels "tree, second setup repair"] > 0} {
+    estimate_parasitics -placement
+    repair_design
+  }
+}
+estimate_parasitics -placement
 
 # Every macro input needs 50 ps of hold at every corner. The delay cells
 # (HB*xp67), which the platform's *xp* pattern bars, do that with a fifth of

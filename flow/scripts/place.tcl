@@ -35,6 +35,27 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# NETS BETWEEN PIN CHANNELS
+# In the partition, each net that reaches a second pin channel gets a buffer
+# in the band under it, so that the estimate and repair see the wire round
+# the macros (channel_split.tcl). The split is repeated after each repair,
+# whose buffers can land in another channel.
+# Setup repair keeps those buffers, since removing one joins the channels
+# again.
+set channel_split [expr {[info exists ::env(CHANNEL_SPLIT)] && $::env(CHANNEL_SPLIT)}]
+proc split_channels {label} {
+  if {!$::channel_split} {
+    return 0
+  }
+  if {[llength [info procs split_channel_nets]] == 0} {
+    source $::env(FLOW_DIR)/scripts/channel_split.tcl
+  }
+  return [split_channel_nets $::env(WORK_DIR)/reports/channel_split.rpt $label]
+}
+set keep_buffers [expr {$channel_split ? "-skip_buffer_removal" : ""}]
+file delete $reports/channel_split.rpt
+split_channels "global placement"
+
 # ELECTRICAL REPAIR AND LEGALIZATION
 # Buffers that repair_design drops on long wires can land over a macro or a
 # plain channel, where no row lies under them. Each is moved to the nearest
@@ -104,13 +125,26 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cells moved onto rows after repair: $moved"
+split_channels "placement, design repair"
 detailed_placement
 
 # SETUP REPAIR
 # Sizing, buffering and cloning against the placed wires, with LVT cells only.
 # Paths that this cannot close go back to the RTL.
 estimate_parasitics -placement
-repair_timing -setup -skip_gate_cloning -setup_margin 0 -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap -max_utilization 80
+repair_timing -setup -skip_gate_cloning -setup_margin 0 -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap -max_utilization 80 {*}$keep_buffers
+# Buffers that setup repair put on a wire over a macro land in a channel. The
+# nets split after it get design repair and a second pass of setup repair, so
+# that no new buffer stays at the size the split gave it.
+if {[split_channels "placement, setup repair"] > 0} {
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -skip_gate_cloning -setup_margin 0 -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap -max_utilization 80 {*}$keep_buffers
+  if {[split_channels "placement, second setup repair"] > 0} {
+    estimate_parasitics -placement
+    repair_design
+  }
+}
 detailed_placement
 check_placement -verbose
 global_connect

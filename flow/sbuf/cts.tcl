@@ -997,6 +997,44 @@ set clock_net_list [concat {*}[lmap clock {core_clk smp_clk apb_clk} {clock_nets
 chain_far_sinks $clock_net_list [clock_domains [tree_roots $block $gates]] $boxes $slew_report
 close $slew_report
 
+# CLOCK GATES AGAIN
+# The slew steps after the hanging move the gated trees: on the tree stage of
+# 0690afe the host bus second stage's registers ended 18 to 72 ps ahead of the
+# register mean (591 to 644 ps against 662 ps), and sign-off read their port
+# register skew at 100 ps against 44 ps. Each gate whose registers stand more
+# than 15 ps off its tree's mean is hung again, as above. On a copy of that
+# database this brought the second stage to 636 to 682 ps.
+set report [open $reports/cts_hang.rpt a]
+foreach gate $gates {
+  set clock_pin [$gate findITerm CLK]
+  set source [[$clock_pin getNet] getName]
+  set clock ""
+  dict for {name root} $roots {
+    if {$source in [lmap net [tree_nets $root] {$net getName}]} {
+      set clock $name
+    }
+  }
+  if {$clock eq ""} {
+    continue
+  }
+  set gated [tree_nets [[$gate findITerm GCLK] getNet]]
+  set target [dict get $targets $clock]
+  set deviation [expr {[register_mean $gated] - $target}]
+  if {abs($deviation) <= 15.0} {
+    continue
+  }
+  set name [pin_name $clock_pin]
+  set wanted [expr {[arrival $name] - $deviation}]
+  set error [hang_pin $clock_pin [hang_candidates [dict get $roots $clock]] $wanted [list arrival $name]]
+  if {$error > 15.0} {
+    feed_pin $clock_pin [hang_candidates [dict get $roots $clock]] $wanted [list arrival $name] $boxes
+  }
+  puts $report [format "%s: again, registers %.1f ps off the mean, now at %.1f ps against %.1f ps" \
+    $name $deviation [register_mean $gated] $target]
+}
+close $report
+estimate_parasitics -placement
+
 # SCAN ORDER
 # The new scan hops' design repair may size up cells that stand fixed beside
 # their pins. They may move for the legalizer, and are fixed again after it.

@@ -71,6 +71,10 @@ BANK = $(FLOW_BUILD)/sbuf_bank
 # Without the request queue slots, 10% left 287 overflows at the second channel's mouth
 # after 50 rounds; with the wider sparse strip there alone the global route still
 # overflowed after 40 rounds and was stopped, and with 5% it cleared after 18.
+# CHANNEL_SPLIT gives each net that reaches a second pin channel a buffer in the
+# band under it, so that the estimate sees the wire round the macros: global
+# route -320.3 ps at 0690afe, -92.2 ps with it and the closed strip above the
+# macros (flow/scripts/channel_split.tcl, runs/closure.rst).
 sbuf_bank_settings = SDC_FILE=$(BANK_SDC) \
   MACRO_LEFS=$(ASAP7)/lef/fakeram_256x128.lef \
   MACRO_LIBS=$(ASAP7)/lib/NLDM/fakeram_256x128.lib \

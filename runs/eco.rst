@@ -387,8 +387,8 @@ read flat setup -304.8 ps at SS (the partition's own paths, as in the base)
 and hold -29.0 ps at FF, flat core_clk skew 215.1 ps at SS (base 214.3 ps),
 283 clock pins over 60 ps at SS (worst 162.3 ps at a partition's clock gate;
 base 286), and passed Vt mix. The revision's scan shift
-(``make scan-shift-eco``) was started after that and had not finished when
-this record was written.
+(``make scan-shift-eco`` on that netlist, in a later session) passed all 22
+chains (20,679 scan flops, longest chain 1,007, 2,030 cycles in 676 s).
 
 Not run or open
 ---------------

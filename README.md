@@ -159,7 +159,7 @@ Open (signoff/pending gives each row's figure and cause):
   port register skew 99.8 ps, clock slew 106.4 ps at `ready_east`, and the base's slew pins, IR
   drop, DRC markers and partition FAIL. Its own checks (`make checks-eco`) read flat setup
   -304.8 ps, hold -29.0 ps, skew 215.1 ps and 283 clock pins over 60 ps, and pass Vt mix; its scan
-  shift had not finished when this was written.
+  shift (`make scan-shift-eco`) passes all 22 chains (20,679 flops).
   In signoff/sbuf_eco.toml the locked port entries of the base come first and bind, so the sdc
   check judged the revision's budgets against the base's (host bus inputs and reader outputs at
   least 355 ps, host bus outputs at least 400 ps), which the revised 425, 445 and 400 ps meet; the

@@ -17,12 +17,17 @@ eco-route eco-finish: private TOP_ROUTING_ADJUSTMENT = 0.10
 # router stops on a pin without access (DRT-1231), that cell's nets are routed
 # anew and the route runs again, at most four times.
 ECO_ROUTE_TRIES = 5
+# The ECO repairs hold on the placement estimate. On the revision of 0690afe
+# the routed wires read host_out_data[215]'s output hold 16.4 ps below that
+# estimate (+10.6 placed, -5.8 routed at FF) and sign-off 20.5 ps below it
+# (-9.9), so the ECO's repair keeps 30 ps instead of the flow's 10.
+ECO_HOLD_MARGIN = 30
 eco-route: top-finish
 	$(call run_stage,$(ECO)/route.odb,$(TOP)/eco.odb $(TOP)/final_slow.spef $(TOP)/final_fast.spef \
 	  $(ECO_SDC) $(TOP_FINAL_LIBS) eco/eco.tcl eco/moved.tcl eco/timing.tcl eco/access.tcl \
 	  flow/scripts/route.tcl flow/scripts/clock.tcl flow/scripts/open.tcl,\
 	  mkdir -p $(ECO) && cp $(TOP)/eco.odb $(ECO)/base.odb && rm -f $(ECO)/reports/eco_access.rpt && \
-	  BASE_PARASITICS="$(TOP)/final_slow.spef $(TOP)/final_fast.spef" $(TOP_REPAIR) \
+	  BASE_PARASITICS="$(TOP)/final_slow.spef $(TOP)/final_fast.spef" $(TOP_REPAIR) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(call openroad_stage,sbuf_eco,base,eco/eco.tcl,eco) && \
 	  for try in $$(seq $(ECO_ROUTE_TRIES)); do \
 	    if $(call openroad_stage,sbuf_eco,eco,flow/scripts/route.tcl,route); then break; fi; \

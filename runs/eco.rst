@@ -390,6 +390,40 @@ base 286), and passed Vt mix. The revision's scan shift
 (``make scan-shift-eco`` on that netlist, in a later session) passed all 22
 chains (20,679 scan flops, longest chain 1,007, 2,030 cycles in 676 s).
 
+Hold margin of 30 ps (3f46f98)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO repairs hold on the placement estimate. On the run above the routed
+wires read ``host_out_data[215]``'s output hold 16.4 ps below that estimate
+(+10.6 ps placed, -5.8 ps routed) and sign-off 20.5 ps below it (-9.9 ps), so
+the ECO's hold repair now keeps 30 ps instead of the flow's 10
+(``ECO_HOLD_MARGIN`` in ``eco/eco.mk``). ``make eco-finish`` ran again on the
+same base (eight threads); its route ended with no violation and no access
+retry. ``make eco-count``: 293 added, 2 resized, 686 moved (981 against
+1,500), 804 repeaters removed, no clock or macro cell changed; the 195 more
+cells are hold buffers. The stage's routed timing of the moved paths
+(``eco_after_moved.rpt``), in ps:
+
+=================================  ==========  ==========
+Paths                              setup SS    hold FF
+=================================  ==========  ==========
+into the moved registers           +8.1        +32.0
+first to second stage              +8.1        +207.1
+second stage to the pins           +265.4      +14.0
+``ready_east`` to ``ready_west``   +255.5      +256.2
+=================================  ==========  ==========
+
+The hold buffers on the first stage's paths took 5 ps off their setup
+(+3.3 to +8.1 ps is the same endpoint; the worst moved setup path changed).
+Sign-off's slack and frozen checks alone
+(``signoff run signoff/sbuf_eco.toml --only slack,frozen``): frozen passes;
+output hold passes at every corner and mode, +9.8 ps at FF at
+``host_out_data[53]`` (was -9.9 ps); the slack check still fails on the
+base's own misses only, setup -41.9 ps at SS (60 endpoints, from
+``scan_in[12]``'s budget) and hold -25.8 ps at FF at the base's scan hop in
+reader 0. The full sign-off of this run, its own checks and its scan shift
+were not run, since the base is being rebuilt.
+
 Not run or open
 ---------------
 

@@ -413,9 +413,9 @@ second stage to the pins           +265.4      +14.0
 ``ready_east`` to ``ready_west``   +255.5      +256.2
 =================================  ==========  ==========
 
-The hold buffers on the first stage's paths took 5 ps off their setup
-(+3.3 to +8.1 ps is the same endpoint; the worst moved setup path changed).
-Sign-off's slack and frozen checks alone
+Against the run with the 10 ps margin (+3.3, +212.1, +296.7 and +248.8 ps
+of setup, in the table's order), the pins' setup gave up 31 ps to the new
+hold buffers and stays far ahead of its budget. Sign-off's slack and frozen checks alone
 (``signoff run signoff/sbuf_eco.toml --only slack,frozen``): frozen passes;
 output hold passes at every corner and mode, +9.8 ps at FF at
 ``host_out_data[53]`` (was -9.9 ps); the slack check still fails on the

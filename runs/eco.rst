@@ -413,7 +413,7 @@ second stage to the pins           +265.4      +14.0
 ``ready_east`` to ``ready_west``   +255.5      +256.2
 =================================  ==========  ==========
 
-Against the run with the 10 ps margin (+3.3, +212.1, +296.7 and +248.8 ps
+Against the run with the 10 ps margin (+3.3, +3.3, +296.7 and +248.8 ps
 of setup, in the table's order), the pins' setup gave up 31 ps to the new
 hold buffers and stays far ahead of its budget. Sign-off's slack and frozen checks alone
 (``signoff run signoff/sbuf_eco.toml --only slack,frozen``): frozen passes;

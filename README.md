@@ -76,7 +76,7 @@ views and is an estimate.
 | top clock slew at TT, port register skew at SS | 60 ps, 44 ps | 166.2 ps (23 pins, worst ready_east), 100.2 ps (377 of 1,258 port registers, the host bus second stage) | top sign-off (0690afe) |
 | top LVS | clean | clean (four shorts at the descriptor table at a4d0782) | top sign-off (0690afe) |
 | top IR drop | 2.5% | 7.38% VDD, 7.36% VSS at u_bank3, fed over the M9 pin shapes; 18.8% and 25.3% at the FIFO's fakeregfiles at a4d0782 | top sign-off (0690afe) |
-| top DRC (layout deck) | clean | ten markers, M4 spacing (two M4.S.1, eight M4.S.2) where the router reported none (deck on 354 of 1,767 windows); six at a4d0782 | top sign-off (0690afe) |
+| top DRC (layout deck) | clean | ten markers, M4 spacing (two M4.S.1, eight M4.S.2), all inside u_bank0 and u_bank2: the partition's own markers at its second pin channel's mouth, in the two copies whose windows the deck ran (deck on 354 of 1,767 windows); six at a4d0782 | top sign-off (0690afe) |
 | flat skew and timing across both levels | 100 ps skew, 0 ps slack | skew 214.3 ps at SS (391.3 ps at 9402634); setup -304.8 ps at SS (the partition's own paths), hold -28.9 ps at FF; clock slew over 60 ps at 286 pins, worst 169.8 ps at ready_east; Vt mix passes (SLVT 9.7% at the top, 10.1% in each partition) | make checks (0690afe) |
 | protocol models | no error, bound held | no error, bound reached exactly | make model (4c72f62) |
 
@@ -121,8 +121,9 @@ Open (signoff/pending gives each row's figure and cause):
   and rd1_cmd_valid, u_bank3's return data to reader 0's output registers), hold -25.8 ps at FF (a
   scan hop in reader 0), port register skew 100.2 ps (the host bus second stage), clock slew
   166.2 ps on 23 pins (worst `ready_east`), 163 slew pins and one capacitance pin, IR drop 7.38% and
-  7.36% at u_bank3, the partition's own FAIL, and ten DRC markers (M4 spacing) where the router
-  reported none. LVS and routing are clean.
+  7.36% at u_bank3, the partition's own FAIL, and ten DRC markers (M4 spacing), which all lie
+  inside u_bank0 and u_bank2 and are the partition's own markers at its second pin channel's
+  mouth. LVS and routing are clean.
 - Partition (0690afe, RTL c4d001c): slack (setup -307.0 ps, hold -21.9 ps), 1,097 slew pins,
   write_data[41]'s load, two scan outputs without a port buffer, and 123 router violations with
   8 DRC markers and 15 LVS shorts at the two corners of the second pin channel's mouth. 859 nets

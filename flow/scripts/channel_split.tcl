@@ -69,9 +69,13 @@ proc split_channel_nets {report_file label} {
     }
     return $best
   }}
-  # Buffers stand 20 rows below the macros, under the sparse strip at each
-  # channel's mouth, inside the channel's own x range.
-  set buffer_y [ord::dbu_to_microns [expr {$band_top - 20 * 270}]]
+  # Buffers stand 20 to 29 rows below the macros, under the sparse strip at
+  # each channel's mouth, spread over the channel's width in the order of
+  # their loads' median x. At the loads' own median, clamped into the channel,
+  # the buffers of the macros' pins piled up at the pin edges: the detailed
+  # route of that trial left 406 violations, 271 of them within 10 um of
+  # u_ram2's pin edge at the second channel's mouth.
+  set row_height 270
   set margin [ord::microns_to_dbu 1.0]
   set buffer_cell BUFx2_ASAP7_75t_L
 
@@ -136,13 +140,37 @@ proc split_channel_nets {report_file label} {
     }
   }
 
-  set count 0
+  # Places: each channel's buffers in the order of their loads' median x.
+  set order [dict create]
+  set index 0
   foreach split $splits {
     lassign $split net channel members
-    lassign [lindex $channels $channel] left right
     set xs [lsort -integer [lmap member $members {lindex $member 1}]]
-    set median [lindex $xs [expr {[llength $xs] / 2}]]
-    set x [ord::dbu_to_microns [expr {min(max($median, $left + $margin), $right - 2 * $margin)}]]
+    dict lappend order $channel [list $index [lindex $xs [expr {[llength $xs] / 2}]]]
+    incr index
+  }
+  set places [dict create]
+  dict for {channel entries} $order {
+    lassign [lindex $channels $channel] left right
+    set low [expr {$left + $margin}]
+    set span [expr {$right - 2 * $margin - $low}]
+    set entries [lsort -integer -index 1 $entries]
+    set total [llength $entries]
+    set rank 0
+    foreach entry $entries {
+      set x [expr {$low + round(($rank + 0.5) * $span / $total)}]
+      set y [expr {$band_top - (20 + $rank % 10) * $row_height}]
+      dict set places [lindex $entry 0] [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr rank
+    }
+  }
+
+  set count 0
+  set index 0
+  foreach split $splits {
+    lassign $split net channel members
+    lassign [dict get $places $index] x buffer_y
+    incr index
     set pins {}
     foreach member $members {
       set iterm [lindex $member 0]

@@ -165,6 +165,9 @@ proc split_channel_nets {report_file label} {
     }
   }
 
+  # A buffer and its output net take different names: with one name for
+  # both, the written netlist declared a net and a cell of the same name in
+  # the read multiplexer's kept modules, which Verilog does not allow.
   set count 0
   set index 0
   foreach split $splits {
@@ -186,7 +189,7 @@ proc split_channel_nets {report_file label} {
       error "split_channel_nets: net [$net getName] not found once"
     }
     insert_buffer -net $sta_net -load_pins $pins -buffer_cell $buffer_cell \
-      -location [list $x $buffer_y] -buffer_name channel_split -net_name channel_split
+      -location [list $x $buffer_y] -buffer_name channel_split -net_name channel_split_net
     incr count
   }
   set report [open $report_file a]

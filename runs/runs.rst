@@ -109,6 +109,18 @@ sbuf       0690afe    global route        -90.2        -16,535.8      -23.7   0 
 sbuf       0690afe    detailed route      -133.8       -39,805.6      -25.8   --         0    --
 sbuf       0690afe    routed repair       -36.9        -529.1         -25.8   --         0    121,575
 sbuf_eco   0690afe    detailed route      -37.4        --             -25.8   --         0    --
+sbuf_eco   3f46f98    detailed route      --           --             --      --         0    --
+sbuf_bank  ce368f1    trial global route  -289.5       -18,458.1      -50.1   0          --   --
+sbuf_bank  ce368f1    trial global route  -297.1       -14,892.3      -65.0   0          --   --
+sbuf_bank  da6655c    global placement    -27.2        -350.7         --      --         --   14,173
+sbuf_bank  da6655c    clock tree          -12.6        -92.2          +10.0   --         --   14,504
+sbuf_bank  da6655c    global route        -92.2        -9,811.0       -30.6   0          --   14,504
+sbuf_bank  da6655c    detailed route      -93.0        -7,883.0       -39.0   --         406  --
+sbuf_bank  da6655c    routed repair       -23.6        -328.6         -39.0   --         406  14,504
+sbuf_bank  2e97395    trial global route  -164.0       -4,605.3       -74.1   0          --   --
+sbuf_bank  fa1487f    global placement    -35.3        -460.1         --      --         --   14,175
+sbuf_bank  fa1487f    clock tree          -8.2         -67.2          +10.0   --         --   14,509
+sbuf_bank  fa1487f    global route        -76.1        -7,298.8       -28.9   0          --   14,509
 =========  =========  ==================  ===========  =============  ======  =========  ===  ===========
 
 From 9904193 on, the tree stage groups the scan chains by clock leaf. The
@@ -162,3 +174,15 @@ The top's rows of 0690afe are the top built again from its floorplan on that
 partition, every stage on twelve threads, timed the same way after routing.
 The ECO row of 0690afe is ``make eco-finish`` on that top (eight threads),
 timed on the revision's routed wires (runs/eco.rst).
+
+The row of 3f46f98 is the ECO again on the same top with a hold margin of
+30 ps; sign-off's slack check alone on it read the base's misses only
+(runs/eco.rst). The partition's rows of ce368f1 to fa1487f are the channel
+split (runs/closure.rst, "Nets between pin channels, split"), eight threads
+from synthesis: the two trial rows of ce368f1 split without the strip closed
+(the repair removing the split buffers, then keeping them); da6655c adds the
+closed strip above the macros and was taken to its repair stage, whose
+netlist named nets and cells alike; 2e97395 spread the buffers over 10 um of
+the band's height and was dropped; fa1487f spreads them over the channel's
+width, with the nets named apart.
+

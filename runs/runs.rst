@@ -118,9 +118,9 @@ sbuf_bank  da6655c    global route        -92.2        -9,811.0       -30.6   0 
 sbuf_bank  da6655c    detailed route      -93.0        -7,883.0       -39.0   --         406  --
 sbuf_bank  da6655c    routed repair       -23.6        -328.6         -39.0   --         406  14,504
 sbuf_bank  2e97395    trial global route  -164.0       -4,605.3       -74.1   0          --   --
-sbuf_bank  fa1487f    global placement    -35.3        -460.1         --      --         --   14,175
-sbuf_bank  fa1487f    clock tree          -8.2         -67.2          +10.0   --         --   14,509
-sbuf_bank  fa1487f    global route        -76.1        -7,298.8       -28.9   0          --   14,509
+sbuf_bank  703ee91    global placement    -35.3        -460.1         --      --         --   14,175
+sbuf_bank  703ee91    clock tree          -8.2         -67.2          +10.0   --         --   14,509
+sbuf_bank  703ee91    global route        -76.1        -7,298.8       -28.9   0          --   14,509
 =========  =========  ==================  ===========  =============  ======  =========  ===  ===========
 
 From 9904193 on, the tree stage groups the scan chains by clock leaf. The
@@ -182,7 +182,7 @@ split (runs/closure.rst, "Nets between pin channels, split"), eight threads
 from synthesis: the two trial rows of ce368f1 split without the strip closed
 (the repair removing the split buffers, then keeping them); da6655c adds the
 closed strip above the macros and was taken to its repair stage, whose
-netlist named nets and cells alike; 2e97395 spread the buffers over 10 um of
+netlist named nets and cells alike; 2e97395 (branch spread) spread the buffers over 10 um of
 the band's height and was dropped; fa1487f spreads them over the channel's
-width, with the nets named apart.
+width, with the nets named apart (703ee91).
 

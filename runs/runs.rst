@@ -179,8 +179,9 @@ The row of 3f46f98 is the ECO again on the same top with a hold margin of
 30 ps; sign-off's slack check alone on it read the base's misses only
 (runs/eco.rst). The partition's rows of ce368f1 to 703ee91 are the channel
 split (runs/closure.rst, "Nets between pin channels, split"), eight threads
-from synthesis: the two trial rows of ce368f1 split without the strip closed
-(the repair removing the split buffers, then keeping them); da6655c adds the
+from synthesis: the two trial rows of ce368f1 ran on that commit with the
+split's first and second forms added but not yet committed, without the strip
+closed (the repair removing the split buffers, then keeping them); da6655c adds the
 closed strip above the macros and was taken to its repair stage, whose
 netlist named nets and cells alike; 2e97395 (branch spread) spread the buffers over 10 um of
 the band's height and was dropped; 703ee91 spreads them over the channel's

@@ -72,9 +72,8 @@ proc split_channel_nets {report_file label} {
   # Buffers stand 20 to 29 rows below the macros, under the sparse strip at
   # each channel's mouth, spread over the channel's width in the order of
   # their loads' median x. At the loads' own median, clamped into the channel,
-  # the buffers of the macros' pins piled up at the pin edges: the detailed
-  # route of that trial left 406 violations, 271 of them within 10 um of
-  # u_ram2's pin edge at the second channel's mouth.
+  # the buffers of the macros' pins gathered at the pin edges in one row, up
+  # to 109 in a 10 by 5 um patch.
   set row_height 270
   set margin [ord::microns_to_dbu 1.0]
   set buffer_cell BUFx2_ASAP7_75t_L

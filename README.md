@@ -21,9 +21,22 @@ partition by the same flow and routed clean, and its repair stage took setup fro
 coverage, mutants and power, and reads setup -41.8 ps at SS (60 endpoints, input budgets and
 u_bank3's return data), hold -25.8 ps at FF, port register skew 100.2 ps, clock slew 166.2 ps at
 `ready_east`, 163 slew pins, IR drop 7.38% and 7.36% at u_bank3 (18.8% and 25.3% at a4d0782) and
-ten DRC markers (M4 spacing): SIGNOFF FAIL with 22 checks passed. The floorplan-revision ECO (eco/)
-was run to GDS and a partial sign-off on the top of 8b52655, and by `make eco-finish` to GDS on the
-new base, routed clean with 786 cells changed (runs/eco.rst); its sign-off there is not recorded yet. Release 1.0 is not made.
+ten DRC markers (M4 spacing), all of them the partition's own: SIGNOFF FAIL with 22 checks passed.
+The floorplan-revision ECO (eco/) on that top, `make eco-finish` with a hold margin of 30 ps
+(3f46f98), routed clean with 981 cells changed; sign-off's slack check on it fails only on the
+base's misses (runs/eco.rst). Release 1.0 is not made.
+
+Since 0690afe the partition's flow gives every net that reaches a second pin channel a buffer in the
+band under it, spread over the channel's width, and closes M1 to M4 in the strip above the macros
+(flow/scripts/channel_split.tcl, flow/sbuf_bank/floorplan.tcl; runs/closure.rst, "Nets between pin
+channels, split"). Its global route reads -76.1 ps with hold -28.9 ps and no overflow (703ee91,
+against -320.3 ps at 0690afe), and the placement estimate now sees the wires round the macros
+(-35.3 ps placed). A routed trial of the same split with the buffers in one row (da6655c) read
+-93.0 ps on its extracted wires and -23.6 ps after the repair stage's threshold voltage swap
+(0690afe -470.8 and -307.0 ps), but its router left 406 violations, 271 at the second pin channel's
+mouth, and its netlist gave a split buffer and its net one name, which the sign-off's readers
+refuse. The partition of the new flow has no sign-off yet; the sign-off figures of the partition,
+the top, the flat checks and the ECO below are those of 0690afe.
 
 **RTL freeze** is declared at 446da42. Later RTL changes need a reason from a report, a review or
 a failing test, named in their commit. The request queue proof (runs/queue_proof.rst) is such a
@@ -60,8 +73,8 @@ views and is an estimate.
 | top's own cells, synthesized and placed | about 16,000 (placed about 23,000) | 33,594 synthesized; 52,456 placed with the partitions, fakeregfiles and taps | top sign-off size check and make top-place (0690afe) |
 | partition outline | at most 28,700 um2 | 255.96 x 111.78 um (28,611 um2), 51.1% placed | partition sign-off (8b52655) |
 | top outline | at most 171,000 um2, about 2:1 | 566.14 x 301.86 um (170,895 um2), 1.88:1 | top sign-off (a4d0782) |
-| partition global route | no overflow | 0 after 15 extra rounds with 5% of the tracks kept back (setup -320.3 ps, hold -16.2 ps on the routed estimate); 0 after 17 on the RTL with slots | make bank-grt (0690afe; with slots 8b52655 and c07b7c5) |
-| partition detailed route | no violation | 123 left after 20 passes, 112 at the two corners of the second pin channel's mouth; 169 at 7b4be25; with slots 7, and 83 after the repair stage's full reroute | make bank-route (0690afe, 7b4be25); make bank-route, make bank-eco (5d1b816) |
+| partition global route | no overflow | 0 with the channel split (setup -76.1 ps, hold -28.9 ps on the routed estimate; placement -35.3 ps); 0 after 15 extra rounds with 5% of the tracks kept back (setup -320.3 ps, hold -16.2 ps; placement -4.3 ps); 0 after 17 on the RTL with slots | make bank-grt (703ee91, eight threads; 0690afe; with slots 8b52655 and c07b7c5) |
+| partition detailed route | no violation | 406 left after 20 passes with the split buffers in one row, 271 at the second pin channel's mouth; 123 at 0690afe, 112 at the two corners of that mouth; 169 at 7b4be25; with slots 7, and 83 after the repair stage's full reroute | make bank-route (da6655c, eight threads; 0690afe, 7b4be25); make bank-route, make bank-eco (5d1b816) |
 | partition setup and hold, signed off, SS/FF | 0 ps | setup -307.0 ps (296 endpoints, 22.2 ns in all), hold -21.9 ps; -377.1 and -38.1 ps at 98090f9; -321.3 and -13.0 ps (172.5 ns in all) on the RTL with slots after the full reroute | partition sign-off (0690afe, RTL c4d001c); partition sign-off (5d1b816) |
 | partition clock slew at TT, port register skew at SS | 60 ps, 44 ps | 32.3 ps, 22.4 ps (61.1 ps at 98090f9, before the tree stage moved write_data[101] from a level-5 tree buffer onto a leaf) | partition sign-off (0690afe, RTL c4d001c) |
 | partition IR drop | 0.5% | 0.309% VDD, 0.371% VSS at a leaf buffer in the third pin channel, with M5 pairs at the channel row ends; 0.545% and 0.596% at 98090f9 | partition sign-off (0690afe, RTL c4d001c) |
@@ -127,10 +140,16 @@ Open (signoff/pending gives each row's figure and cause):
 - Partition (0690afe, RTL c4d001c): slack (setup -307.0 ps, hold -21.9 ps), 1,097 slew pins,
   write_data[41]'s load, two scan outputs without a port buffer, and 123 router violations with
   8 DRC markers and 15 LVS shorts at the two corners of the second pin channel's mouth. 859 nets
-  join cells in two pin channels and run round the macros, which the placement estimate does not
+  join cells in two pin channels and run round the macros, which the placement estimate did not
   see; moving their cells into the band after placement overflowed the global route
-  (runs/closure.rst). Nothing repairs hold or slew after the tree stage, since a repair with new
-  cells needs a reroute, and the partial reroute tried was stopped in its first pass.
+  (runs/closure.rst). The channel split since then answers the estimate (global route -76.1 ps at
+  703ee91) but is not signed off, and its routed trial left 406 router violations at the same
+  mouth. Hold on the new flow reads -28.9 to -39.0 ps at FF at global route and after routing: the
+  return queue slots' clock gates hang on one leaf of the macro tree whose net to four gates
+  reads 37.8 fF on the global route against 21.8 fF placed. Nothing repairs hold or slew after the tree
+  stage, since a repair with new cells needs a reroute, and the partial reroute tried was stopped
+  in its first pass. The scan outputs without a port buffer come from the stitch, which joins the
+  last flop's output to a port that had no buffer; it has not been changed yet.
 - Flat, the core_clk skew is 214.3 ps at SS against 100 ps (make checks at 0690afe; 391.3 ps at
   9402634): the top's registers spread over 185.8 ps and the partition's own over 89.0 ps, so the
   flat bar needs both trees balanced tighter. The same run reads flat setup -304.8 ps at SS, hold
@@ -139,6 +158,12 @@ Open (signoff/pending gives each row's figure and cause):
   readers' copies of the broadcast and table word that closed their timing. The specification
   restates the size per unit (Physical targets, Layers, power and size): 105,390 synthesized and
   130,321 final cells over both levels against about 100,000 planned.
+- The floorplan-revision ECO with a hold margin of 30 ps (3f46f98) on the top of 0690afe: routed
+  clean, 981 cells added, resized or moved (293 added, 195 of them more hold buffers than with
+  10 ps), output hold +9.8 ps at FF where it was -9.9 ps; sign-off's slack and frozen checks alone
+  (`--only slack,frozen`): frozen passes, slack fails on the base's misses only (setup -41.9 ps,
+  the scan hop's hold -25.8 ps). Its full sign-off, own checks and scan shift were not run. The
+  earlier runs:
 - The floorplan-revision ECO (`make eco-finish`, `make signoff-eco`, runs/eco.rst) ran by hand,
   stage by stage, on copies of the top of 8b52655: 258 pins to the east half of the north edge, the
   host bus second stage and `ready_east` moved under them onto existing leaves of the same gates,

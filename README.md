@@ -132,7 +132,9 @@ Closed:
 Open (signoff/pending gives each row's figure and cause):
 - Top (0690afe, on the partition of 0690afe): setup -41.8 ps at SS (input budgets of scan_in[12]
   and rd1_cmd_valid, u_bank3's return data to reader 0's output registers), hold -25.8 ps at FF (a
-  scan hop in reader 0), port register skew 100.2 ps (the host bus second stage), clock slew
+  scan hop in reader 0), port register skew 100.2 ps (the host bus second stage, which the tree
+  stage's steps after its gate hanging leave 30 to 75 ps early; the stage now hangs the gates
+  again at its end, a992ca2, tried only on a copy of the tree stage's database), clock slew
   166.2 ps on 23 pins (worst `ready_east`), 163 slew pins and one capacitance pin, IR drop 7.38% and
   7.36% at u_bank3, the partition's own FAIL, and ten DRC markers (M4 spacing), which all lie
   inside u_bank0 and u_bank2 and are the partition's own markers at its second pin channel's

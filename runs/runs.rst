@@ -123,6 +123,7 @@ sbuf_bank  703ee91    clock tree          -8.2         -67.2          +10.0   --
 sbuf_bank  703ee91    global route        -76.1        -7,298.8       -28.9   0          --   14,509
 sbuf_bank  703ee91    detailed route      -176.7       -37,285.7      -27.4   --         195  --
 sbuf_bank  703ee91    routed repair       -154.3       -3,630.0       -27.4   --         195  14,509
+sbuf_bank  703ee91    sign-off (SS)       -154.3       -4,050         -27.4   --         195  --
 =========  =========  ==================  ===========  =============  ======  =========  ===  ===========
 
 From 9904193 on, the tree stage groups the scan chains by clock leaf. The

@@ -31,12 +31,16 @@ band under it, spread over the channel's width, and closes M1 to M4 in the strip
 (flow/scripts/channel_split.tcl, flow/sbuf_bank/floorplan.tcl; runs/closure.rst, "Nets between pin
 channels, split"). Its global route reads -76.1 ps with hold -28.9 ps and no overflow (703ee91,
 against -320.3 ps at 0690afe), and the placement estimate now sees the wires round the macros
-(-35.3 ps placed). A routed trial of the same split with the buffers in one row (da6655c) read
--93.0 ps on its extracted wires and -23.6 ps after the repair stage's threshold voltage swap
-(0690afe -470.8 and -307.0 ps), but its router left 406 violations, 271 at the second pin channel's
-mouth, and its netlist gave a split buffer and its net one name, which the sign-off's readers
-refuse. The partition of the new flow has no sign-off yet; the sign-off figures of the partition,
-the top, the flat checks and the ECO below are those of 0690afe.
+(-35.3 ps placed). Its `signoff run` (703ee91, RTL c4d001c, eight threads) ended SIGNOFF FAIL with
+23 checks passed (clocks, IR 0.32% and 0.38%, mutants 28/30 and 20/20, coverage, gatesim, equiv,
+bench, power 55.9 mW) and failed record (the figures moved; rewritten with `--record` after the
+run): setup -154.3 ps at SS (142 endpoints, 4.05 ns in all; -307.0 ps and 22.2 ns at 0690afe), hold
+-27.4 ps at FF, 199 slew pins (1,097), two scan outputs without a port buffer, 195 router
+violations at the pin channels' mouths with their DRC markers and 27 LVS shorts. The route lost
+100 ps against the global route. A routed trial of the same split with the buffers in one row
+(da6655c) read -23.6 ps after its repair stage but left 406 router violations, and its netlist
+gave a split buffer and its net one name, which sign-off's readers refuse. The top, the flat checks
+and the ECO below stand on the partition of 0690afe; the top has not been built on the new one.
 
 **RTL freeze** is declared at 446da42. Later RTL changes need a reason from a report, a review or
 a failing test, named in their commit. The request queue proof (runs/queue_proof.rst) is such a
@@ -49,7 +53,7 @@ c4d001c, the one RTL change since the freeze. Sign-off runs named in this README
 The picture is the routed top of the build of 0690afe (`make top-final-picture`, cell density,
 reduced to 32 colours): four partitions around the spine, the readers' lanes dense in the spine's
 middle, and the port columns at the west and east edges. The placements of 8b52655 are `runs/sbuf_place.png` and
-`runs/sbuf_bank_place.png`; the routed partition of 0690afe on the RTL without slots is `runs/sbuf_bank_final.png` (`make bank-final-picture`, cell density), the second pin channel's mouth at its lower edge between the second and third macros.
+`runs/sbuf_bank_place.png`; the routed partition of 703ee91 (channel split) is `runs/sbuf_bank_final.png` (`make bank-final-picture`, cell density, reduced to 32 colours), the split buffers' rows under the four channels' mouths.
 
 ## Targets and results
 
@@ -68,19 +72,19 @@ views and is an estimate.
 | mutants caught, whole block | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors 18, 28 and 102); 25 of 30, 14 of 20 with the slots | top sign-off (0690afe) and make mutants (11b5a1b); with the slots top sign-off (a4d0782) |
 | mutants caught, partition's own draw | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; 25 of 30 before the latency cases of 9f6c4c1; 20 of 30, 13 of 20 with the slots | signoff --only lock,design,bench,mutants (9f6c4c1, and 3793218 before), and the full partition sign-off (0690afe) passes its mutants check with the same survivors 21 and 28; with the slots partition sign-off (8b52655) |
 | no control output unknown after any reset | none | none of 4,619 samples | make four-state (9402634, 11b5a1b and 14d26c6) |
-| scan shift through every chain | all chains | partition 4 of 4 (4,027 flops, longest 1,007); top 22 of 22 (20,679 flops, longest 1,007) | make scan-shift-bank and make scan-shift-top on the build of 0690afe (RTL c4d001c) |
+| scan shift through every chain | all chains | partition 4 of 4 (4,027 flops, longest 1,007), also with the channel split; top 22 of 22 (20,679 flops, longest 1,007) | make scan-shift-bank and make scan-shift-top on the build of 0690afe (RTL c4d001c); make scan-shift-bank (703ee91) |
 | partition size, synthesized and placed | about 21,000 cells | 17,957 and 20,772 at `RETURN_DEPTH` 6 (placed with 2,186 taps) | make bank-place (8b52655) |
 | top's own cells, synthesized and placed | about 16,000 (placed about 23,000) | 33,594 synthesized; 52,456 placed with the partitions, fakeregfiles and taps | top sign-off size check and make top-place (0690afe) |
 | partition outline | at most 28,700 um2 | 255.96 x 111.78 um (28,611 um2), 51.1% placed | partition sign-off (8b52655) |
 | top outline | at most 171,000 um2, about 2:1 | 566.14 x 301.86 um (170,895 um2), 1.88:1 | top sign-off (a4d0782) |
 | partition global route | no overflow | 0 with the channel split (setup -76.1 ps, hold -28.9 ps on the routed estimate; placement -35.3 ps); 0 after 15 extra rounds with 5% of the tracks kept back (setup -320.3 ps, hold -16.2 ps; placement -4.3 ps); 0 after 17 on the RTL with slots | make bank-grt (703ee91, eight threads; 0690afe; with slots 8b52655 and c07b7c5) |
-| partition detailed route | no violation | 406 left after 20 passes with the split buffers in one row, 271 at the second pin channel's mouth; 123 at 0690afe, 112 at the two corners of that mouth; 169 at 7b4be25; with slots 7, and 83 after the repair stage's full reroute | make bank-route (da6655c, eight threads; 0690afe, 7b4be25); make bank-route, make bank-eco (5d1b816) |
-| partition setup and hold, signed off, SS/FF | 0 ps | setup -307.0 ps (296 endpoints, 22.2 ns in all), hold -21.9 ps; -377.1 and -38.1 ps at 98090f9; -321.3 and -13.0 ps (172.5 ns in all) on the RTL with slots after the full reroute | partition sign-off (0690afe, RTL c4d001c); partition sign-off (5d1b816) |
-| partition clock slew at TT, port register skew at SS | 60 ps, 44 ps | 32.3 ps, 22.4 ps (61.1 ps at 98090f9, before the tree stage moved write_data[101] from a level-5 tree buffer onto a leaf) | partition sign-off (0690afe, RTL c4d001c) |
-| partition IR drop | 0.5% | 0.309% VDD, 0.371% VSS at a leaf buffer in the third pin channel, with M5 pairs at the channel row ends; 0.545% and 0.596% at 98090f9 | partition sign-off (0690afe, RTL c4d001c) |
-| partition DRC (layout deck) | clean | 8 markers (M4 spacing) at the second pin channel's mouth, where the router left its violations (deck on 63 of 312 windows); 18 at 98090f9, clean in the build of 8b52655 | partition sign-off (0690afe, RTL c4d001c) |
-| partition LVS | clean | 15 shorts at the same corners (17 at 98090f9) | partition sign-off (0690afe, RTL c4d001c) |
-| partition power | -- | 55.9 mW | partition sign-off (0690afe, RTL c4d001c) |
+| partition detailed route | no violation | 195 left after 20 passes with the split buffers spread over the channels' width, all at the channels' mouths; 406 with them in one row, 271 at the second pin channel's mouth; 123 at 0690afe, 112 at the two corners of that mouth; 169 at 7b4be25; with slots 7, and 83 after the repair stage's full reroute | make bank-route (703ee91 and da6655c, eight threads; 0690afe, 7b4be25); make bank-route, make bank-eco (5d1b816) |
+| partition setup and hold, signed off, SS/FF | 0 ps | setup -154.3 ps (142 endpoints, 4.05 ns in all), hold -27.4 ps with the channel split; -307.0 ps (296 endpoints, 22.2 ns in all) and -21.9 ps at 0690afe; -377.1 and -38.1 ps at 98090f9; -321.3 and -13.0 ps (172.5 ns in all) on the RTL with slots after the full reroute | partition sign-off (703ee91 and 0690afe, RTL c4d001c); partition sign-off (5d1b816) |
+| partition clock slew at TT, port register skew at SS | 60 ps, 44 ps | 18.4 ps, 31.0 ps with the channel split; 32.3 ps, 22.4 ps at 0690afe (61.1 ps at 98090f9, before the tree stage moved write_data[101] from a level-5 tree buffer onto a leaf) | partition sign-off (703ee91 and 0690afe, RTL c4d001c) |
+| partition IR drop | 0.5% | 0.315% VDD, 0.378% VSS at a leaf buffer in the third pin channel with the channel split; 0.309% and 0.371% at 0690afe, with M5 pairs at the channel row ends; 0.545% and 0.596% at 98090f9 | partition sign-off (703ee91 and 0690afe, RTL c4d001c) |
+| partition DRC (layout deck) | clean | 28 markers in five rules (12 M4.AUX.3, 8 M4.S.1, 2 M4.S.2, 2 V3.S.1, 4 V3.S.2) at the second pin channel's mouth with the channel split; 8 (M4 spacing) at 0690afe, where the router left its violations (deck on 63 of 312 windows); 18 at 98090f9, clean in the build of 8b52655 | partition sign-off (703ee91 and 0690afe, RTL c4d001c) |
+| partition LVS | clean | 27 shorts at the mouths with the channel split; 15 at 0690afe (17 at 98090f9) | partition sign-off (703ee91 and 0690afe, RTL c4d001c) |
+| partition power | -- | 55.9 mW (both builds) | partition sign-off (703ee91 and 0690afe, RTL c4d001c) |
 | partition setup slack after placement, SS, func | no worse than -44 ps | -18.5 ps (22 endpoints, all on the pop) | make bank-place-func (8b52655) |
 | top setup slack after placement, SS, func | no worse than -44 ps | +0.1 ps, no failing endpoint | make top-place-func (8b52655) |
 | top global route | no overflow | 0 after 11 extra rounds (setup -90.2 ps, hold -23.7 ps on the routed estimate) | make top-grt (0690afe; 98090f9 and 8dc2e78 before) |
@@ -139,14 +143,16 @@ Open (signoff/pending gives each row's figure and cause):
   7.36% at u_bank3, the partition's own FAIL, and ten DRC markers (M4 spacing), which all lie
   inside u_bank0 and u_bank2 and are the partition's own markers at its second pin channel's
   mouth. LVS and routing are clean.
-- Partition (0690afe, RTL c4d001c): slack (setup -307.0 ps, hold -21.9 ps), 1,097 slew pins,
+- Partition (703ee91, RTL c4d001c): slack (setup -154.3 ps, hold -27.4 ps), 199 slew pins, two scan
+  outputs without a port buffer, and 195 router violations at the pin channels' mouths with their
+  DRC markers and 27 LVS shorts; the route lost 100 ps against the global route. At 0690afe:
+  slack (setup -307.0 ps, hold -21.9 ps), 1,097 slew pins,
   write_data[41]'s load, two scan outputs without a port buffer, and 123 router violations with
   8 DRC markers and 15 LVS shorts at the two corners of the second pin channel's mouth. 859 nets
   join cells in two pin channels and run round the macros, which the placement estimate did not
   see; moving their cells into the band after placement overflowed the global route
   (runs/closure.rst). The channel split since then answers the estimate (global route -76.1 ps at
-  703ee91) but is not signed off, and its routed trial left 406 router violations at the same
-  mouth. Hold on the new flow reads -28.9 to -39.0 ps at FF at global route and after routing: the
+  703ee91). Hold on the new flow reads -28.9 to -39.0 ps at FF at global route and after routing: the
   return queue slots' clock gates hang on one leaf of the macro tree whose net to four gates
   reads 37.8 fF on the global route against 21.8 fF placed. Nothing repairs hold or slew after the tree
   stage, since a repair with new cells needs a reroute, and the partial reroute tried was stopped

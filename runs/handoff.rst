@@ -208,3 +208,15 @@ top                             765.3    586.2    493.5
 revision                        766.1    586.9    488.5
 ==============================  =======  =======  =======
 
+
+Partition set of the channel split (703ee91)
+--------------------------------------------
+
+``make -o bank-views handoff-bank NUM_CORES=8`` on the partition built by the
+flow of 703ee91 (the partition of the latest sign-off) passed its check. Its
+model gives core_clk a ``max_clock_tree_path`` of 358.7, 280.5 and 235.2 ps at
+SS, TT and FF and a mean clock-to-output delay of 681.3, 479.4 and 365.9 ps
+(estimates, on the typical-only macro views). The top and the revision were
+not rebuilt on it, so their sets and the integration notes still describe
+the partition of 0690afe, whose insertion delay the top's tree was balanced
+to (370.3 ps at SS).

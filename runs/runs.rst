@@ -124,6 +124,10 @@ sbuf_bank  703ee91    global route        -76.1        -7,298.8       -28.9   0 
 sbuf_bank  703ee91    detailed route      -176.7       -37,285.7      -27.4   --         195  --
 sbuf_bank  703ee91    routed repair       -154.3       -3,630.0       -27.4   --         195  14,509
 sbuf_bank  703ee91    sign-off (SS)       -154.3       -4,050         -27.4   --         195  --
+sbuf       2ffe7bc    global placement    +0.1         0.0            --      --         --   121,191
+sbuf       2ffe7bc    clock tree          -134.3       -28,200.6      -174.0  --         --   --
+sbuf       2ffe7bc    repair              -61.9        -1,509.0       +10.1   --         --   --
+sbuf       2ffe7bc    global route        -124.9       -18,996.3      -2.2    0          --   --
 =========  =========  ==================  ===========  =============  ======  =========  ===  ===========
 
 From 9904193 on, the tree stage groups the scan chains by clock leaf. The
@@ -189,4 +193,7 @@ closed strip above the macros and was taken to its repair stage, whose
 netlist named nets and cells alike; 2e97395 (branch spread) spread the buffers over 10 um of
 the band's height and was dropped; 703ee91 spreads them over the channel's
 width, with the nets named apart.
+The top's rows of 2ffe7bc are the top's stages on the partition of 703ee91,
+twelve threads, up to the global route, with the tree stage's gates hung
+again at its end.
 

@@ -260,8 +260,9 @@ top-stitch: top-place
 top-cts: private TOP_MACRO_LIBS = $(ASAP7)/lib/NLDM/fakeregfile_32x46.lib $(BANK)/sbuf_bank_slow.lib
 
 top-cts: top-stitch bank-views
-	$(call run_stage,$(TOP)/cts.odb,$(TOP)/stitch.odb $(TOP_SDC) $(TOP_FINAL_LIBS) flow/sbuf/cts.tcl \
-	  flow/scripts/scan_reorder.tcl flow/scripts/open.tcl,\
+	$(call run_stage,$(TOP)/cts.odb,$(TOP)/stitch.odb $(TOP_SDC) $(TOP_FINAL_LIBS) $(BANK)/sbuf_bank_slow.registers \
+	  flow/sbuf/cts.tcl flow/scripts/scan_reorder.tcl flow/scripts/open.tcl,\
+	  PARTITION_REGISTERS=$(BANK)/sbuf_bank_slow.registers \
 	  $(call openroad_stage,sbuf,stitch,flow/sbuf/cts.tcl,cts))
 
 # TOP AFTER THE CLOCK TREE

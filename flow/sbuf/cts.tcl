@@ -811,9 +811,25 @@ foreach iterm $partition_pins {
 }
 
 # Delay chain between the root buffer and the register tree, one stage at a
-# time, until the registers reach the feeds' arrival plus a partition's own
-# insertion delay.
-set register_target [expr {$feed_target + [insertion_delay sbuf_bank]}]
+# time, until the registers reach the feeds' arrival plus the partition
+# registers' mean arrival behind its clock pin, so that the two sets of
+# registers are centred on each other. The timing view's maximum clock tree
+# path is the partition's latest register; aimed at that, flat timing of the
+# top of 2ffe7bc at SS clocked the partitions' registers at 530 to 695 ps and
+# the top's at 611 to 778 ps (runs/closure.rst).
+proc partition_register_mean {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^mean ([0-9.]+)$} $text -> mean]} {
+    error "no mean register arrival in $file"
+  }
+  return $mean
+}
+set partition_mean [partition_register_mean $::env(PARTITION_REGISTERS)]
+set register_target [expr {$feed_target + $partition_mean}]
+puts $report [format "partition registers %.1f ps behind the clock pin on average (maximum clock tree path %.1f ps)" \
+  $partition_mean [insertion_delay sbuf_bank]]
 set feed_inputs {}
 foreach iterm [$root_net getITerms] {
   if {[string match clock_feed_* [[$iterm getInst] getName]]} {

@@ -35,4 +35,6 @@ foreach pin [regexp -all -inline {\S+} $::env(ACCESS_PINS)] {
 close $report
 
 global_route -end_incremental -congestion_report_file $reports/eco_access_congestion.rpt
-write_db $::env(WORK_DIR)/eco.odb
+# The database that the route reads next: eco.odb for the revision, fix_guides.odb for the
+# base's repair on the routed top.
+write_db $::env(WORK_DIR)/[expr {[info exists ::env(ACCESS_OUTPUT)] ? $::env(ACCESS_OUTPUT) : "eco"}].odb

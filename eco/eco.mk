@@ -23,10 +23,10 @@ ECO_ROUTE_TRIES = 5
 # (-9.9), so the ECO's repair keeps 30 ps instead of the flow's 10.
 ECO_HOLD_MARGIN = 30
 eco-route: top-finish
-	$(call run_stage,$(ECO)/route.odb,$(TOP)/eco.odb $(TOP)/final_slow.spef $(TOP)/final_fast.spef \
+	$(call run_stage,$(ECO)/route.odb,$(TOP)/fix.odb $(TOP)/final_slow.spef $(TOP)/final_fast.spef \
 	  $(ECO_SDC) $(TOP_FINAL_LIBS) eco/eco.tcl eco/moved.tcl eco/timing.tcl eco/access.tcl \
 	  flow/scripts/route.tcl flow/scripts/clock.tcl flow/scripts/open.tcl,\
-	  mkdir -p $(ECO) && cp $(TOP)/eco.odb $(ECO)/base.odb && rm -f $(ECO)/reports/eco_access.rpt && \
+	  mkdir -p $(ECO) && cp $(TOP)/fix.odb $(ECO)/base.odb && rm -f $(ECO)/reports/eco_access.rpt && \
 	  BASE_PARASITICS="$(TOP)/final_slow.spef $(TOP)/final_fast.spef" $(TOP_REPAIR) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(call openroad_stage,sbuf_eco,base,eco/eco.tcl,eco) && \
 	  for try in $$(seq $(ECO_ROUTE_TRIES)); do \
@@ -45,8 +45,8 @@ eco-finish: eco-route
 
 # Cells added, resized, moved and removed between the two routed databases.
 eco-count: eco-route
-	$(call run_stage,$(ECO)/reports/eco_count.rpt,$(TOP)/eco.odb $(ECO)/route.odb eco/count.tcl,\
-	  env FLOW_HOME=$(FLOW_HOME) BASE_LAYOUT=$(TOP)/eco.odb REVISED_LAYOUT=$(ECO)/route.odb \
+	$(call run_stage,$(ECO)/reports/eco_count.rpt,$(TOP)/fix.odb $(ECO)/route.odb eco/count.tcl,\
+	  env FLOW_HOME=$(FLOW_HOME) BASE_LAYOUT=$(TOP)/fix.odb REVISED_LAYOUT=$(ECO)/route.odb \
 	  REPORT=$(ECO)/reports/eco_count.rpt openroad -no_init -exit eco/count.tcl)
 
 # SIGN-OFF OF THE REVISION

@@ -272,10 +272,10 @@ TOP_REPAIR = LIB_CORNERS="SS FF" SETUP_MARGIN=5 HOLD_MARGIN=10 \
   MACRO_LIBS_SS="$(ASAP7)/lib/NLDM/fakeregfile_32x46.lib $(BANK)/sbuf_bank_slow.lib" \
   MACRO_LIBS_FF="$(ASAP7)/lib/NLDM/fakeregfile_32x46.lib $(BANK)/sbuf_bank_fast.lib"
 
-.PHONY: top-repair top-grt top-route top-eco top-finish
+.PHONY: top-repair top-grt top-route top-eco top-fix top-finish
 
-top-repair top-grt top-route top-eco top-finish: private TOP_MACRO_LIBS = $(ASAP7)/lib/NLDM/fakeregfile_32x46.lib $(BANK)/sbuf_bank_slow.lib
-top-grt top-route top-eco top-finish: private TOP_ROUTING_ADJUSTMENT = 0.10
+top-repair top-grt top-route top-eco top-fix top-finish: private TOP_MACRO_LIBS = $(ASAP7)/lib/NLDM/fakeregfile_32x46.lib $(BANK)/sbuf_bank_slow.lib
+top-grt top-route top-eco top-fix top-finish: private TOP_ROUTING_ADJUSTMENT = 0.10
 
 # Repair on the placement estimate after the tree, then a global route without
 # repair, as in the partition.
@@ -302,10 +302,35 @@ top-eco: top-route
 	  flow/scripts/extract.tcl flow/scripts/clock.tcl flow/scripts/open.tcl,\
 	  $(TOP_REPAIR) ECO_REROUTE=none $(call openroad_stage,sbuf,route,flow/scripts/eco.tcl,eco))
 
-top-finish: top-eco
-	$(call run_stage,$(TOP)/final.gds,$(TOP)/eco.odb $(BANK)/final.gds flow/scripts/finish.tcl \
+# Hold, slew and capacitance repair on the routed top's extracted wires, with
+# only the nets whose pins changed or moved routed again (flow/scripts/fix.tcl,
+# then flow/scripts/fix_route.tcl). When the router stops on a pin without
+# access (DRT-1231), that cell's nets are routed anew, as in the revision's
+# ECO, at most four times. The repair keeps 15 ps of hold margin against the
+# flow's 10: on the routed top of 2ffe7bc OpenROAD's extraction read the worst
+# hold 2.8 ps better than sign-off's (-25.0 against -27.8 ps at FF), and the
+# new nets' wires are only estimated when it runs. A trial with 20 ps put 2,044
+# hold buffers on that top, and its route began with 7,625 violations.
+FIX_HOLD_MARGIN = 15
+FIX_ROUTE_TRIES = 5
+top-fix: top-eco
+	$(call run_stage,$(TOP)/fix.odb,$(TOP)/eco.odb $(TOP_SDC) $(TOP_FINAL_LIBS) flow/scripts/fix.tcl \
+	  flow/scripts/fix_route.tcl eco/access.tcl flow/scripts/rc.tcl flow/scripts/extract.tcl \
+	  flow/scripts/clock.tcl flow/scripts/open.tcl,\
+	  rm -f $(TOP)/reports/eco_access.rpt && \
+	  $(TOP_REPAIR) HOLD_MARGIN=$(FIX_HOLD_MARGIN) $(call openroad_stage,sbuf,eco,flow/scripts/fix.tcl,fix) && \
+	  for try in $$(seq $(FIX_ROUTE_TRIES)); do \
+	    if $(TOP_REPAIR) $(call openroad_stage,sbuf,fix_guides,flow/scripts/fix_route.tcl,fix_route); then break; fi; \
+	    pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP)/fix_route.log); \
+	    if [ -z "$$pins" ] || [ $$try -eq $(FIX_ROUTE_TRIES) ]; then exit 1; fi; \
+	    ACCESS_OUTPUT=fix_guides ACCESS_PINS="$$pins" \
+	      $(call openroad_stage,sbuf,fix_guides,eco/access.tcl,fix_access_$$try) || exit 1; \
+	  done)
+
+top-finish: top-fix
+	$(call run_stage,$(TOP)/final.gds,$(TOP)/fix.odb $(BANK)/final.gds flow/scripts/finish.tcl \
 	  flow/scripts/open.tcl,\
-	  $(call openroad_stage,sbuf,eco,flow/scripts/finish.tcl,finish) && \
+	  $(call openroad_stage,sbuf,fix,flow/scripts/finish.tcl,finish) && \
 	  $(call stream_gds,sbuf,$(ASAP7)/lef/fakeregfile_32x46.lef $(BANK)/sbuf_bank.lef,$(BANK)/final.gds))
 
 # FUNCTIONAL MODE TIMING AFTER PLACEMENT

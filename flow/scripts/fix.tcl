@@ -27,7 +27,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*}
 
 # PARASITICS OF THE ROUTED WIRES
 # Extraction in a session of its own, as in the ECO stage: it drops the
-# router's patches from the database in memory.
+# router's patches from the database in memory. The placement estimate is
+# made first and the extraction read over it: every net keeps its extracted
+# wires, and a net that the repair changes is estimated again from its new
+# pins. Without an estimate the repair times a changed net with no wire at
+# all: on the top of 7c31b4f it put a BUFx2 on a 51 fF routed wire of
+# u_bank1's return data and setup went from -50.3 ps to -363.2 ps after the
+# reroute; with the estimate the same repair read -40.0 ps (runs/closure.rst).
+estimate_parasitics -placement
 exec env EXTRACT_DB=$work/$::env(STAGE_INPUT).odb EXTRACT_SPEF=$work/fix_before.spef \
   openroad -no_init -exit $::env(FLOW_DIR)/scripts/extract.tcl >@ stdout 2>@ stderr
 foreach name [corner_names] {

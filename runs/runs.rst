@@ -139,6 +139,13 @@ sbuf_bank  48fef40    sign-off (SS)       -92.8        -2,214         -23.5   --
 sbuf       2ffe7bc    sign-off (SS)       -66.5        -2,029         -27.8   --         0    --
 sbuf_eco   2ffe7bc    detailed route      -66.4        --             -25.4   --         0    --
 sbuf_eco   2ffe7bc    sign-off (SS)       -66.4        -2,015         -28.4   --         0    --
+sbuf       7c31b4f    global placement    -33.3        -69.3          --      --         --   121,173
+sbuf       7c31b4f    clock tree          -108.9       -45,714.1      -130.7  --         --   --
+sbuf       7c31b4f    repair              -11.4        -94.2          +10.1   --         --   121,599
+sbuf       7c31b4f    global route        -100.8       -31,719.1      -74.2   0          --   --
+sbuf       7c31b4f    detailed route      -186.2       -71,220.2      -93.0   --         0    --
+sbuf       7c31b4f    routed repair       -50.3        -3,698.3       -92.6   --         0    121,599
+sbuf       7c31b4f    routed hold repair  -363.2       -67,830.0      +6.1    --         1    121,662
 =========  =========  ==================  ===========  =============  ======  =========  ===  ===========
 
 From 9904193 on, the tree stage groups the scan chains by clock leaf. The
@@ -216,3 +223,13 @@ platform's. Eight threads pinned to three cores, from placement (to eleven
 for part of the route). The sign-off rows of 48fef40, 2ffe7bc and the
 revision are ``signoff run`` on each level's GDS (hold at FF).
 
+
+The top's rows of 7c31b4f are the top built from synthesis on the partition
+of 48fef40 (twelve threads pinned to twelve cores), with the top grid of
+2ad6d41 and the tree aimed at the partition registers' mean (75dc337); its
+routed rows are timed on the flow's extraction, the routed repair row after
+the threshold voltage swap. The routed hold repair rows are the stage that
+repairs hold, slew and capacitance on the routed wires and routes the
+changed nets again (``top-fix``); at 7c31b4f it timed changed nets with no
+wire, which 5b19459 corrects (runs/closure.rst, "Top on the partition of
+48fef40").

@@ -193,7 +193,9 @@ foreach pin $host_pins {
   while 1 {
     set inst [[net_driver $net] getInst]
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
+    # A hold buffer (HB*) on the way to the old pin goes with the repeaters;
+    # the ECO's hold repair judges the output again at its new pin.
+    if {[string match BUF* $master] || [string match HB* $master]} {
       lappend repeaters [$inst getName]
     } elseif {[string match INV* $master]} {
       dict set inverters $pin $inst
@@ -205,12 +207,16 @@ foreach pin $host_pins {
   }
   set inverter [dict get $inverters $pin]
   set source [net_driver [input_net $inverter]]
+  # A hold buffer that the base's routed repair put on the path (HB*) stays:
+  # it serves the output's hold, which the ECO's own hold repair judges again.
   while {[$source getInst] ne [dict get $registers $pin]} {
     set inst [$source getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend repeaters [$inst getName]
+    } elseif {![string match HB* $master]} {
       error "unexpected cell [$inst getName] between the register of $pin and its inverter"
     }
-    lappend repeaters [$inst getName]
     set source [net_driver [input_net $inst]]
   }
 }

@@ -1,19 +1,19 @@
 name,figure,value
 sbuf,bench_reader_latency_cycles,10
 sbuf,bench_reader_samples_per_cycle,8
-sbuf,cell_area_um2,6489.18
+sbuf,cell_area_um2,6593.63
 sbuf,core_area_um2,169007
 sbuf,die_area_um2,170878
 sbuf,excepted_endpoints,590
 sbuf,exceptions,17
-sbuf,hold_slack_ns,-0.027792
+sbuf,hold_slack_ns,0.005183
 sbuf,max_delays_ns,0.8889
 sbuf,period_ns,0.8889
-sbuf,power_mw,270.119
-sbuf,setup_slack_ns,-0.066521
+sbuf,power_mw,271.654
+sbuf,setup_slack_ns,-0.337276
 sbuf,synth_cells,33594
 sbuf,timed_endpoints,21602
-sbuf,wire_length_um,1.07852e+06
+sbuf,wire_length_um,1.09028e+06
 sbuf_bank,bench_reader_latency_cycles,10
 sbuf_bank,bench_reader_samples_per_cycle,8
 sbuf_bank,cell_area_um2,3226.28

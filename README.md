@@ -9,7 +9,7 @@ exactly two core cycles. The block is built in ASAP7 with the ORFS platform's fa
 
 The design is **not signed off**. Both levels have been taken to GDS and judged by `signoff run`
 (runs/closure.rst); every figure below names its run's commit. runs/signoff.csv holds the last
-recorded sign-off figures of each level, the partition of 48fef40 and the top of 2ffe7bc.
+recorded sign-off figures of each level, the partition of 48fef40 and the top of 5b19459.
 
 The partition of record is `sbuf_bank` built by the flow of 48fef40 (RTL c4d001c, eight threads):
 its wire estimates are scaled to its own extraction (flow/scripts/rc.tcl) and every scan output has
@@ -20,19 +20,19 @@ at SS (126 endpoints; -154.3 ps at 703ee91), hold -23.5 ps at FF (24 endpoints),
 LVS shorts (27); it fails IR (0.583% against 0.5%, at the tree's root buffer, whose load grew; it
 passed at 703ee91) and record (the figures moved; rewritten with `--record`).
 
-The top of record is the top built by the flow of 2ffe7bc (twelve threads) on the partition of
-703ee91, the partition before the scaled estimates; no top has been built on the partition of
-48fef40. It routed clean, and its `signoff run` ended SIGNOFF FAIL with 23 checks passed (LVS,
-routing, equivalence, gate-level, bench, coverage, mutants, power): setup -66.5 ps at SS (reader 3's
-order unit, whose launch clock arrives 147 ps after its capture clock), hold -27.8 ps at FF (mostly
-host_in_data inputs into the host bus first stage), port register skew 91.3 ps, clock slew 145.6 ps
-at `ready_east`, 260 slew pins, IR drop 7.38% at the partitions and 27 DRC markers, all of them the
-partition's own at its second pin channel's mouth; record failed too (rewritten with `--record`).
-The IR figure is traced: the solver puts each
-partition's current at the middle of its supply pins, and own trials on copies of the top show a
-grid that reads 2.46% (runs/closure.rst). The floorplan-revision ECO (eco/) on that top routed
-clean with 985 cells added, resized or moved (`make eco-count`, limit 1,500, no clock or macro
-cell), and its scan chains shift. Release 1.0 is not made.
+The top of record is the top built by the flow of 5b19459 (twelve threads, RTL c4d001c) on the
+partition of 48fef40, with M6 straps every 2.7 um over the partitions, its tree aimed at the
+partition registers' mean clock arrival, and a repair stage on the routed wires that repairs hold,
+slew and capacitance and routes only the changed nets again (`top-fix`). It routed clean, and its
+`signoff run` ended SIGNOFF FAIL with 23 checks passed (hold at every corner, +5.2 ps at FF; LVS,
+routing, equivalence, gate-level, bench, coverage, mutants, power 271.7 mW): setup -337.3 ps at SS
+(328 endpoints; the routed top read -50.3 ps before the repair stage, which routed 43 nets again
+more than 5 fF heavier, runs/closure.rst), port register skew 82.1 ps, clock slew 128.7 ps at
+`ready_east`, 87 slew pins and 3 capacitance pins, IR drop 2.95% VDD and 3.59% VSS at the fifo's
+register files (7.38% at the partitions on the top of 2ffe7bc), the partition's own FAIL and its 6
+DRC markers; the top's own wiring has none. Record failed as the figures moved and was rewritten
+with `--record`. The top of 2ffe7bc, on the partition of 703ee91, read setup -66.5 ps and hold
+-27.8 ps. Release 1.0 is not made.
 
 **RTL freeze** is declared at 446da42. Later RTL changes need a reason from a report, a review or
 a failing test, named in their commit. The request queue proof (runs/queue_proof.rst) is such a
@@ -42,7 +42,7 @@ c4d001c, the one RTL change since the freeze. Sign-off runs named in this README
 
 ![Routed top level, cell density](runs/sbuf_final.png)
 
-The picture is the routed top of the build of 2ffe7bc on the partition of 703ee91 (`make
+The picture is the routed top of the build of 5b19459 on the partition of 48fef40 (`make
 top-final-picture`, cell density, reduced to 32 colours): four partitions around the spine, the
 readers' lanes dense in the spine's middle, and the port columns at the west and east edges. The
 placements of 8b52655 are `runs/sbuf_place.png` and `runs/sbuf_bank_place.png`; the routed
@@ -81,14 +81,14 @@ views and is an estimate.
 | partition power | -- | 55.9 mW (every build since 0690afe) | partition sign-off (48fef40, 703ee91 and 0690afe, RTL c4d001c) |
 | partition setup slack after placement, SS, func | no worse than -44 ps | -18.5 ps (22 endpoints, all on the pop) | make bank-place-func (8b52655) |
 | top setup slack after placement, SS, func | no worse than -44 ps | +0.1 ps, no failing endpoint | make top-place-func (8b52655) |
-| top global route | no overflow | 0 on the partition of 703ee91 (setup -124.9 ps, hold -2.2 ps on the routed estimate); 0 after 11 extra rounds on that of 0690afe (setup -90.2 ps, hold -23.7 ps) | make top-grt (2ffe7bc, 0690afe) |
-| top detailed route | no violation | 0 on the partition of 703ee91 and on that of 0690afe | make top-route (2ffe7bc, 0690afe) |
-| top setup and hold, signed off, SS/FF, func | 0 ps | setup -66.5 ps (76 endpoints, 2.03 ns in all), hold -27.8 ps (148 endpoints) on the partition of 703ee91; -41.8 ps and -25.8 ps on that of 0690afe | top sign-off (2ffe7bc, 0690afe) |
-| top clock slew at TT, port register skew at SS | 60 ps, 44 ps | 145.6 ps (15 pins, worst ready_east), 91.3 ps (352 of 1,258 port registers, worst in reader 3's issue unit); 166.2 ps and 100.2 ps at 0690afe | top sign-off (2ffe7bc, 0690afe) |
-| top LVS | clean | clean | top sign-off (2ffe7bc, 0690afe) |
-| top IR drop | 2.5% | 7.38% VDD, 7.37% VSS at u_bank3, fed over the M9 pin shapes (7.38% and 7.36% at 0690afe); own trials on copies: 2.46% with M6 over the partitions at 2.7 um and the top's M5 at 5.4 um (runs/closure.rst) | top sign-off (2ffe7bc, 0690afe) |
-| top DRC (layout deck) | clean | 27 markers in five M4 and V3 rules, all inside u_bank0 and u_bank2: the partition's own markers at its second pin channel's mouth (deck on 354 of 1,767 windows); ten at 0690afe | top sign-off (2ffe7bc, 0690afe) |
-| flat skew and timing across both levels | 100 ps skew, 0 ps slack | skew 248.1 ps at SS; setup -152.1 ps at SS, hold -61.9 ps at FF; clock slew over 60 ps at 272 pins, worst 149.0 ps at ready_east; Vt mix passes (SLVT 10.8% at the top, 10.8% in each partition); partition floorplan check passes (on the top of 2ffe7bc and the partition of 703ee91); at 0690afe skew 214.3 ps, setup -304.8 ps, hold -28.9 ps | make checks (2ffe7bc; 0690afe) |
+| top global route | no overflow | 0 on the partition of 48fef40 (setup -100.8 ps, hold -74.2 ps on the routed estimate); 0 on that of 703ee91 (setup -124.9 ps, hold -2.2 ps); 0 after 11 extra rounds on that of 0690afe (setup -90.2 ps, hold -23.7 ps) | make top-grt (7c31b4f, 2ffe7bc, 0690afe) |
+| top detailed route | no violation | 0 on the partition of 48fef40, and 0 after the routed repair stage routed 1,122 nets again; 0 on the partitions of 703ee91 and 0690afe | make top-route (7c31b4f), make top-fix (5b19459); make top-route (2ffe7bc, 0690afe) |
+| top setup and hold, signed off, SS/FF, func | 0 ps | setup -337.3 ps (328 endpoints, 15.62 ns in all), hold +5.2 ps (met at every corner) on the partition of 48fef40, where the routed top read -50.3 ps and -92.6 ps before the routed repair stage; -66.5 ps and -27.8 ps on that of 703ee91; -41.8 ps and -25.8 ps on that of 0690afe | top sign-off (5b19459, 2ffe7bc, 0690afe) |
+| top clock slew at TT, port register skew at SS | 60 ps, 44 ps | 128.7 ps (41 pins, worst ready_east), 82.1 ps (146 of 1,258 port registers, worst the host bus second stage, early) on the partition of 48fef40; 145.6 ps and 91.3 ps on that of 703ee91; 166.2 ps and 100.2 ps at 0690afe | top sign-off (5b19459, 2ffe7bc, 0690afe) |
+| top LVS | clean | clean | top sign-off (5b19459, 2ffe7bc, 0690afe) |
+| top IR drop | 2.5% | 2.95% VDD, 3.59% VSS at the fifo's register files at the west edge, with M6 over the partitions every 2.7 um and the top's M5 every 5.4 um; 7.38% and 7.37% at u_bank3 on the earlier grid (7.38% and 7.36% at 0690afe) | top sign-off (5b19459, 2ffe7bc, 0690afe) |
+| top DRC (layout deck) | clean | 6 markers (two M4.AUX.3, four M4.S.1), inside a partition: the partition of 48fef40's own six at its second pin channel's mouth; 27 with the partition of 703ee91; ten at 0690afe | top sign-off (5b19459, 2ffe7bc, 0690afe) |
+| flat skew and timing across both levels | 100 ps skew, 0 ps slack | skew 226.8 ps at SS (194.6 at TT, 175.7 at FF); setup -337.3 ps at SS, hold -22.8 ps at FF (96 endpoints; the 50 that the report lists all inside the partitions); clock slew over 60 ps at 316 pins at SS, worst 251.3 ps at u_bank0's u_ram0 macro clock buffer input; Vt mix passes (SLVT 13.0% at the top, 9.5% in each partition); partition floorplan check passes (on the top of 5b19459 and the partition of 48fef40); on the top of 2ffe7bc skew 248.1 ps, setup -152.1 ps, hold -61.9 ps, 272 clock pins over; at 0690afe skew 214.3 ps, setup -304.8 ps, hold -28.9 ps | make checks (5b19459; 2ffe7bc; 0690afe) |
 | protocol models | no error, bound held | no error, bound reached exactly | make model (4c72f62) |
 
 ## What is closed and what is open
@@ -133,19 +133,19 @@ Closed:
   sign-off's port buffer item passes).
 
 Open (signoff/pending gives each row's figure and cause):
-- Top (2ffe7bc, on the partition of 703ee91): setup -66.5 ps at SS (reader 3's order unit, whose
-  launch clock arrives 147 ps after its capture clock, and an INVx1 and a NAND2x1 on 18.8 and
-  12.8 fF), hold -27.8 ps at FF (148 endpoints, 128 of them host_in_data inputs into the host bus
-  first stage, whose registers arrive up to 64 ps after the port registers' mean), port register
-  skew 91.3 ps (100.2 ps at 0690afe; the tree stage now hangs its gates again at its end), clock
-  slew 145.6 ps at `ready_east`, 260 slew pins and one capacitance pin, IR drop 7.38% at the
-  partitions, the partition's own FAIL, and 27 DRC markers, all inside u_bank0 and u_bank2 at the
-  partition's second pin channel's mouth. LVS and routing are clean. The IR drop is traced
-  (runs/closure.rst, "Top supply drop at the partitions, traced"): the sign-off solver puts each
-  partition's 55.9 mW at the middle of its 0.12 um M5 supply pins, and own trials on copies of the
-  routed top read 3.76% with M6 straps over the partitions at 5.4 um, 2.46% with them at 2.7 um
-  and the top's M5 at 5.4 um, and, with the partitions' pins given in pieces, 1.0% at the
-  partitions and 3.8% at the spine's clock feed cells. The top has not been built with a new grid.
+- Top (5b19459, on the partition of 48fef40): setup -337.3 ps at SS (328 endpoints), worst
+  reader 0's `select[7].high[3]` to its port data, whose output net the routed repair stage routed
+  again from 21.6 to 76.7 um when it sized up a scan flop on it; 43 of the 1,122 nets that stage
+  routed again came out more than 5 fF heavier on guides that wind through M2 and M3 in the
+  readers' dense middle of the spine (runs/closure.rst, "Top on the partition of 48fef40"). The
+  routed top read setup -50.3 ps and hold -92.6 ps before that stage, and sign-off now passes hold
+  at every corner (+5.2 ps at FF). Also open: port register skew 82.1 ps (the host bus second
+  stage early), clock slew 128.7 ps at `ready_east`, 87 slew pins and 3 capacitance pins (the
+  rerouted nets), IR drop 2.95% VDD and 3.59% VSS at the fifo's register files (the partitions
+  no longer hold the worst drop with M6 over them every 2.7 um), the partition's own FAIL, and its
+  6 DRC markers; LVS and routing are clean and the top's own wiring has no marker. The top of
+  2ffe7bc on the partition of 703ee91 read setup -66.5 ps, hold -27.8 ps, port register skew
+  91.3 ps, clock slew 145.6 ps, 260 slew pins, IR 7.38% at the partitions and 27 DRC markers.
 - Partition (48fef40, RTL c4d001c): setup -92.8 ps at SS (write_address[0] to u_ram7's address,
   whose clock arrives 127 ps before the launching register's against the 80 ps that the tree stage
   sets), hold -23.5 ps at FF (24 endpoints into the macros' write data and scan hops), 96 slew
@@ -158,11 +158,14 @@ Open (signoff/pending gives each row's figure and cause):
   extraction"). The partition of 703ee91, on which the top of record stands, reads setup
   -154.3 ps, hold -27.4 ps, 199 slew pins, two scan outputs without a port buffer, 195 router
   violations, 28 DRC markers and 27 LVS shorts, and passes IR.
-- Flat, on the top of 2ffe7bc and the partition of 703ee91 (`make checks`): core_clk skew 248.1 ps
-  at SS against 100 ps (the top's registers 610.8 to 777.9 ps, the partitions' pins 275.5 to
-  342.8 ps with 254.3 to 352.1 ps of own insertion), setup -152.1 ps at SS and hold -61.9 ps at FF
-  (418 endpoints), 272 clock pins over 60 ps at SS (worst 149.0 ps at `ready_east`); at 0690afe
-  skew 214.3 ps, setup -304.8 ps, hold -28.9 ps.
+- Flat, on the top of 5b19459 and the partition of 48fef40 (`make checks`): core_clk skew 226.8 ps
+  at SS against 100 ps (the top's registers 580.2 to 793.9 ps, the partitions' pins 284.5 to
+  331.4 ps with 282.6 to 356.9 ps of own insertion), setup -337.3 ps at SS, hold -22.8 ps at FF
+  (96 endpoints; the 50 listed all inside the partitions), 316 clock pins over 60 ps at SS, worst
+  251.3 ps at the input of each partition's `u_ram0` macro clock buffer (224 of the 316 pins are
+  inside the partitions), where the partition's own sign-off read its clock slew at 24.4 ps at TT;
+  the two readings have not been reconciled. Vt mix and the floorplan check pass. On the top of 2ffe7bc: skew
+  248.1 ps, setup -152.1 ps, hold -61.9 ps, 272 clock pins over 60 ps.
 - The top's own cells are twice the estimate (33,594 synthesized against about 16,000), mostly the
   readers' copies of the broadcast and table word that closed their timing. The specification
   restates the size per unit (Physical targets, Layers, power and size): 105,390 synthesized and

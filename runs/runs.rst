@@ -147,6 +147,7 @@ sbuf       7c31b4f    detailed route      -186.2       -71,220.2      -93.0   --
 sbuf       7c31b4f    routed repair       -50.3        -3,698.3       -92.6   --         0    121,599
 sbuf       7c31b4f    routed hold repair  -363.2       -67,830.0      +6.1    --         1    121,662
 sbuf       5b19459    routed hold repair  -337.3       -16,692.1      +5.2    --         0    121,665
+sbuf       5b19459    sign-off (SS)       -337.3       -15,620        +5.2    --         0    --
 =========  =========  ==================  ===========  =============  ======  =========  ===  ===========
 
 From 9904193 on, the tree stage groups the scan chains by clock leaf. The

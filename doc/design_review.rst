@@ -214,4 +214,7 @@ the sample ports cannot force exactly.
        ``cts_slew.rpt``: 38 of 5,692 at 98090f9 on the placement estimate.
        At 2ffe7bc, on the sign-off outputs of that top with the partition
        of 703ee91, the script read 272 clock pins over 60 ps at SS, worst
-       149.0 ps at ``ready_east`` (open).
+       149.0 ps at ``ready_east``; at 5b19459, with the partition of
+       48fef40, 316 pins, worst 251.3 ps at the input of each partition's
+       ``u_ram0`` macro clock buffer and 132.0 ps at the register clock pins
+       (``ready_east``) (open).

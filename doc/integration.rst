@@ -23,8 +23,13 @@ the sign-off static drop reads 7.38% at the partitions, and the scan chains
 keep their lengths (22 at the top, four per partition, longest 1,007 flops;
 the shift run passes all of them). From the flow of 48fef40 each partition scan
 output has a buffer of its own. The partition's hand-off set of 48fef40
-gives core_clk a ``max_clock_tree_path`` of 359.6 ps at SS; no top has been
-built on it (runs/handoff.rst, runs/closure.rst).
+gives core_clk a ``max_clock_tree_path`` of 359.6 ps at SS. On the top built
+by the flow of 5b19459 on that partition, the top's hand-off model gives
+core_clk a ``max_clock_tree_path`` of 781.7 ps at SS, 628.7 ps at TT and
+543.2 ps at FF, the sign-off static drop reads 2.95% on VDD and 3.59% on VSS
+at the fifo's register files (the partitions no longer the worst, with M6
+over them every 2.7 um), and the shift run passes all 22 chains
+(runs/handoff.rst, runs/closure.rst).
 
 The ``fakeram_256x128`` and
 ``fakeregfile_32x46`` macros have only a typical timing view, which is read

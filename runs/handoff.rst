@@ -249,3 +249,15 @@ partition built by the flow of 48fef40 passed its check. Its model gives
 core_clk a ``max_clock_tree_path`` of 359.6, 277.0 and 229.4 ps at SS, TT
 and FF and a mean clock-to-output delay of 704.1, 499.8 and 384.9 ps
 (estimates, on the typical-only macro views). No top has been built on it.
+
+Top set on the partition of 48fef40 (5b19459)
+---------------------------------------------
+
+``make NUM_CORES=4 -o top-finish handoff-top`` (the partition stages left
+as built) on the top built by the flow of 5b19459 on the partition of 48fef40
+passed its check. Its model gives core_clk a ``max_clock_tree_path`` of
+781.7, 628.7 and 543.2 ps at SS, TT and FF, apb_clk 286.3, 234.6 and 205.9 ps
+and smp_clk 170.4, 130.1 and 108.6 ps (estimates, on the typical-only macro
+views). The timer again found SPEF entries of the cloned gate 5 of the host
+bus second stage that it could not match (60 warnings in the log), the
+weakness listed above.

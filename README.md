@@ -66,7 +66,7 @@ views and is an estimate.
 | mutants caught, whole block | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors 18, 28 and 102); 25 of 30, 14 of 20 with the slots | top sign-off (0690afe) and make mutants (11b5a1b); with the slots top sign-off (a4d0782) |
 | mutants caught, partition's own draw | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; 25 of 30 before the latency cases of 9f6c4c1; 20 of 30, 13 of 20 with the slots | signoff --only lock,design,bench,mutants (9f6c4c1, and 3793218 before), and the full partition sign-off (0690afe) passes its mutants check with the same survivors 21 and 28; with the slots partition sign-off (8b52655) |
 | no control output unknown after any reset | none | none of 4,619 samples | make four-state (9402634, 11b5a1b and 14d26c6) |
-| scan shift through every chain | all chains | partition 4 of 4 (4,027 flops, longest 1,007); top 22 of 22 (20,679 flops, longest 1,007, 2,030 cycles); the revision 22 of 22 | make scan-shift-bank (48fef40, 703ee91), make scan-shift-top and make scan-shift-eco on the top of 2ffe7bc (partition of 703ee91); both at 0690afe |
+| scan shift through every chain | all chains | partition 4 of 4 (4,027 flops, longest 1,007); top 22 of 22 (20,679 flops, longest 1,007, 2,030 cycles) on the top of 5b19459 and on that of 2ffe7bc; the revision 22 of 22 | make scan-shift-bank (48fef40, 703ee91), make scan-shift-top (5b19459, partition of 48fef40); make scan-shift-top and make scan-shift-eco on the top of 2ffe7bc (partition of 703ee91); both at 0690afe |
 | partition size, synthesized and placed | about 21,000 cells | 17,957 and 20,772 at `RETURN_DEPTH` 6 (placed with 2,186 taps) | make bank-place (8b52655) |
 | top's own cells, synthesized and placed | about 16,000 (placed about 23,000) | 33,594 synthesized; 52,456 placed with the partitions, fakeregfiles and taps | top sign-off size check and make top-place (0690afe) |
 | partition outline | at most 28,700 um2 | 255.96 x 111.78 um (28,611 um2), 51.1% placed | partition sign-off (8b52655) |
@@ -209,7 +209,8 @@ Open (signoff/pending gives each row's figure and cause):
   least 355 ps, host bus outputs at least 400 ps), which the revised 425, 445 and 400 ps meet; the
   revised budgets act through constraints/sbuf_eco.sdc, by which the slack check and the own flat
   timing were timed.
-- Hand-off views: `make handoff-top` and `handoff-eco` on the top of 2ffe7bc and `make handoff-bank`
+- Hand-off views: `make handoff-top` on the top of 5b19459 built its set and passed its check
+  (core_clk `max_clock_tree_path` 781.7 ps at SS). `make handoff-top` and `handoff-eco` on the top of 2ffe7bc and `make handoff-bank`
   on the partitions of 703ee91 and 48fef40 built their sets, and each passed its check (core_clk
   `max_clock_tree_path` 774.8 ps at the top, 774.5 ps in the revision, 358.7 and 359.6 ps in the
   partitions at SS; runs/handoff.rst); the views of the top miss the wires of one cloned clock gate

@@ -207,16 +207,18 @@ foreach pin $host_pins {
   }
   set inverter [dict get $inverters $pin]
   set source [net_driver [input_net $inverter]]
-  # A hold buffer that the base's routed repair put on the path (HB*) stays:
-  # it serves the output's hold, which the ECO's own hold repair judges again.
+  # A hold buffer that the base's routed repair put on the path (HB*) goes
+  # with the repeaters: the register and the inverter move under the new pin
+  # and the buffer would stay behind. On the top of 5b19459, kept, it drew
+  # host_out_data[165]'s path 58 um east and back (-49.7 ps at SS). The
+  # ECO's own hold repair judges the output again at its new place.
   while {[$source getInst] ne [dict get $registers $pin]} {
     set inst [$source getInst]
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
-      lappend repeaters [$inst getName]
-    } elseif {![string match HB* $master]} {
+    if {![string match BUF* $master] && ![string match HB* $master]} {
       error "unexpected cell [$inst getName] between the register of $pin and its inverter"
     }
+    lappend repeaters [$inst getName]
     set source [net_driver [input_net $inst]]
   }
 }

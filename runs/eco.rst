@@ -460,6 +460,37 @@ base, and passes Vt mix (SLVT 10.9% at the top). The revision's hand-off set
 check: core_clk ``max_clock_tree_path`` 774.5 ps at SS in the top's model and
 358.7 ps in the partition's.
 
+ECO on the top of 5b19459 (partition of 48fef40)
+------------------------------------------------
+
+The base is now the top built by the flow of 5b19459, whose routed repair
+stage (``top-fix``) puts hold buffers on the routed wires; the ECO starts
+from that stage's database. ``make NUM_CORES=6 -o top-finish -o top-fix -o
+top-eco eco-finish eco-count`` (the partition stages left as built):
+
+- The first run stopped in ``eco/eco.tcl``: ``unexpected cell
+  u_host_pipe/hold34054 between the register of host_out_data[161] and its
+  inverter``, a hold buffer that the repair stage had put there. 328b5cf
+  let the walk step over such buffers: one between the inverter and the
+  port goes with the repeaters, and one between the register and the
+  inverter stayed.
+- The second run (328b5cf) routed clean: ``make eco-count`` 331 cells added,
+  21 resized, 682 moved (1,034 against 1,500), 793 repeaters removed, no
+  clock or macro cell changed; 158 registers on another leaf of the same
+  gate, 51 clock cells left without a load (45 of them the feed chain that
+  took ``ready_east``'s clock over a north partition), 1,492 nets routed
+  again. The moved paths on its routed wires: into the moved registers
+  setup -23.8 ps at SS at ``ready_east`` (-14.4 ps before the ECO) and hold
+  +70.9 ps, second stage to pins setup -49.7 ps at ``host_out_data[165]``
+  and hold +1.5 ps. The path to ``host_out_data[165]`` shows the cause: the
+  hold buffer kept between the register and its inverter stayed at the
+  register's old place (138.5, 74.9 um) while the register and the inverter
+  moved under the new pin (80.4, 74.9 um); the ECO's repair put six wire
+  buffers on the way there and back and resized the hold buffer to a BUFx2.
+  Its sign-off was stopped before it reported anything but the lock.
+- f46719e removes such a hold buffer with the repeaters too; the ECO's own
+  hold repair (30 ps of margin) judges the output again at its new place.
+
 Not run or open
 ---------------
 

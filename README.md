@@ -245,9 +245,10 @@ yices for the request queue proof, KLayout for the GDS, and rumur for the protoc
 `build/` holds every result. Stages rerun when the content of their inputs changes. A stage's
 thread count (`NUM_CORES`, 12 by default) is part of its command, and runs repeat exactly only at
 the same count. The partitions of 703ee91 and 48fef40 ran every stage on eight threads (48fef40
-pinned to three to eleven cores; the stage command names threads, not cores), and the top of 2ffe7bc and its
-ECO on twelve and eight. A clean `make signoff` at the default builds the partition of the current
-flow (48fef40's) and a top on it that has not been built yet, so its figures will differ from these.
+pinned to three to eleven cores; the stage command names threads, not cores), the top of 2ffe7bc and its
+ECO on twelve and eight, and the top of 5b19459 and its ECO on twelve. A clean `make signoff` at
+the default builds the partition at twelve threads, not eight, so its figures and the top's may
+differ from these.
 
 ## Layout
 

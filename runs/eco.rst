@@ -491,6 +491,31 @@ top-eco eco-finish eco-count`` (the partition stages left as built):
 - f46719e removes such a hold buffer with the repeaters too; the ECO's own
   hold repair (30 ps of margin) judges the output again at its new place.
 
+The third run (f46719e, ``make NUM_CORES=12 -o top-finish -o top-fix -o
+top-eco eco-finish eco-count``) routed clean: ``make eco-count`` 281 cells
+added, 2 resized, 691 moved (974 against 1,500), 803 repeaters removed, no
+clock or macro cell changed; 158 registers on another leaf, 51 clock cells
+left without a load as before. The moved paths on its routed wires
+(``eco_after_moved.rpt``):
+
+=================================  ===========  ===========
+path                               setup SS     hold FF
+=================================  ===========  ===========
+into the moved registers           -23.7 ps     +70.8 ps
+first to second stage              +3.5 ps      +189.4 ps
+second stage to pins               +332.5 ps    +0.6 ps
+ready_east to ready_west           +269.9 ps    +245.7 ps
+=================================  ===========  ===========
+
+The outputs now meet setup by 332.5 ps. The one miss into the moved
+registers is ``host_out_ready`` into ``ready_east`` at the revised input
+budget of 425 ps: four hold buffers, three from the base's repair stage and
+one from its routed repair, take 310 ps of the path, which the base put there
+for its own 355 ps budget; at FF the path keeps 70.8 ps of hold. The ECO
+repairs no setup and leaves those buffers (not tried: taking off hold buffers
+where the revised budget leaves hold slack). The routed revision reads setup
+-336.9 ps and hold +0.6 ps overall, the base's setup misses.
+
 Not run or open
 ---------------
 

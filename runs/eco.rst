@@ -509,9 +509,9 @@ ready_east to ready_west           +269.9 ps    +245.7 ps
 
 The outputs now meet setup by 332.5 ps. The one miss into the moved
 registers is ``host_out_ready`` into ``ready_east`` at the revised input
-budget of 425 ps: four hold buffers, three from the base's repair stage and
-one from its routed repair, take 310 ps of the path, which the base put there
-for its own 355 ps budget; at FF the path keeps 70.8 ps of hold. The ECO
+budget of 425 ps: four hold buffers from the base's repair stage (all four
+in its database before the routed repair) take 310 ps of the path, put
+there for the base's own 355 ps budget; at FF the path keeps 70.8 ps of hold. The ECO
 repairs no setup and leaves those buffers (not tried: taking off hold buffers
 where the revised budget leaves hold slack). The routed revision reads setup
 -336.9 ps and hold +0.6 ps overall, the base's setup misses.

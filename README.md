@@ -170,6 +170,17 @@ Open (signoff/pending gives each row's figure and cause):
   readers' copies of the broadcast and table word that closed their timing. The specification
   restates the size per unit (Physical targets, Layers, power and size): 105,390 synthesized and
   130,321 final cells over both levels against about 100,000 planned.
+- The floorplan-revision ECO on the top of 5b19459 (`make eco-finish`, f46719e, twelve threads):
+  routed clean; `make eco-count` 974 cells added, resized or moved (281 added) against 1,500, 803
+  repeaters removed, no clock or macro cell changed. Moved paths on its routed wires: outputs
+  setup +332.5 ps at SS and hold +0.6 ps at FF; into the moved registers setup -23.7 ps at
+  `ready_east`, whose `host_out_ready` input keeps four hold buffers that the base's repair stage
+  put there for the base's 355 ps budget, against the revised 425 ps (runs/eco.rst). Its `signoff
+  run` (configuration of f46719e): slack fails on the base's setup only (-336.9 ps at SS) and
+  every hold item passes; port register skew 75.6 ps, clock slew 118.9 ps at TT, the base's slew
+  pins and IR; frozen failed on the base's clone split buffer, which on this base is
+  `clock_split_7`, not `clock_split_6`; with the name corrected (signoff/sbuf_eco.toml) `--only
+  frozen` passes 4 of 4. ECO_DRC Its scan shift passes 22 of 22 chains. ECO_CHECKS
 - The floorplan-revision ECO on the top of 2ffe7bc (`make eco-finish`, hold margin 30 ps): routed
   clean; `make eco-count` 985 cells added, resized or moved (283 added) against 1,500, 800
   repeaters removed, no clock or macro cell changed; moved paths setup +16.7 ps and hold +19.9 ps

@@ -148,6 +148,8 @@ sbuf       7c31b4f    routed repair       -50.3        -3,698.3       -92.6   --
 sbuf       7c31b4f    routed hold repair  -363.2       -67,830.0      +6.1    --         1    121,662
 sbuf       5b19459    routed hold repair  -337.3       -16,692.1      +5.2    --         0    121,665
 sbuf       5b19459    sign-off (SS)       -337.3       -15,620        +5.2    --         0    --
+sbuf_eco   5b19459    detailed route      -336.9       --             +0.6    --         0    --
+sbuf_eco   5b19459    sign-off (SS)       -336.9       -15,400        +5.3    --         0    --
 =========  =========  ==================  ===========  =============  ======  =========  ===  ===========
 
 From 9904193 on, the tree stage groups the scan chains by clock leaf. The
@@ -235,3 +237,6 @@ repairs hold, slew and capacitance on the routed wires and routes the
 changed nets again (``top-fix``); at 7c31b4f it timed changed nets with no
 wire, which 5b19459 corrects (runs/closure.rst, "Top on the partition of
 48fef40").
+The revision's rows of 5b19459 are ``make eco-finish`` at f46719e on the top
+of 5b19459 (twelve threads), timed on its routed wires, and its ``signoff
+run`` (runs/eco.rst).

@@ -237,6 +237,7 @@ repairs hold, slew and capacitance on the routed wires and routes the
 changed nets again (``top-fix``); at 7c31b4f it timed changed nets with no
 wire, which 5b19459 corrects (runs/closure.rst, "Top on the partition of
 48fef40").
+
 The revision's rows of 5b19459 are ``make eco-finish`` at f46719e on the top
 of 5b19459 (twelve threads), timed on its routed wires, and its ``signoff
 run`` (runs/eco.rst).

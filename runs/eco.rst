@@ -516,6 +516,20 @@ repairs no setup and leaves those buffers (not tried: taking off hold buffers
 where the revised budget leaves hold slack). The routed revision reads setup
 -336.9 ps and hold +0.6 ps overall, the base's setup misses.
 
+``signoff run signoff/sbuf_eco.toml -j 12`` on it (configuration of
+f46719e) ended SIGNOFF FAIL with 23 checks passed. Every hold item passes
+(+5.3 ps at FF), outputs included; slack fails on the base's setup misses
+only (-336.9 ps at SS, 323 endpoints; -38.4 ps at TT). Port register skew
+is 75.6 ps at SS (the base 82.1 ps), clock slew 118.9 ps at TT at
+``u_apb/table_data[34]`` (41 pins), and the base's 87 slew pins, IR (2.95%
+and 3.59% at the fifo's register files), 6 DRC markers inside a partition
+and partition FAIL stay. Frozen failed on two items: the base's split buffer
+of the clone gate, which loses every load as before, is ``clock_split_7`` on
+this base, and the configuration named ``clock_split_6``; with the name
+corrected, ``signoff run --only frozen`` passes 4 of 4. Record failed as the
+figures moved and was rewritten (``--record``). ``make scan-shift-eco``
+passes all 22 chains.
+
 Not run or open
 ---------------
 

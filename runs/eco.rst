@@ -533,6 +533,12 @@ passes all 22 chains.
 Not run or open
 ---------------
 
+- On the top of 5b19459: ``host_out_ready`` into ``ready_east`` misses
+  setup by 23.7 ps behind the base's four hold buffers at the revised 425 ps
+  budget; the ECO repairs no setup and does not take those buffers off.
+  51 clock cells lose every load (the feed chain of ``ready_east`` over a
+  north partition among them) and still switch. The revision's hand-off set
+  was not built on this base.
 - The run on the new base has no sign-off yet (see "New base"). On the
   next build, ``make signoff`` runs the ECO after the base (``eco-route``,
   ``eco-finish``, ``eco-count``, then ``signoff-eco``), or

@@ -30,16 +30,16 @@ sbuf_bank,timed_endpoints,19684
 sbuf_bank,wire_length_um,396786
 sbuf_eco,bench_reader_latency_cycles,10
 sbuf_eco,bench_reader_samples_per_cycle,8
-sbuf_eco,cell_area_um2,6422.49
+sbuf_eco,cell_area_um2,6528.71
 sbuf_eco,core_area_um2,169007
 sbuf_eco,die_area_um2,170878
 sbuf_eco,excepted_endpoints,590
 sbuf_eco,exceptions,17
-sbuf_eco,hold_slack_ns,-0.02844
+sbuf_eco,hold_slack_ns,0.00526
 sbuf_eco,max_delays_ns,0.8889
 sbuf_eco,period_ns,0.8889
-sbuf_eco,power_mw,269.375
-sbuf_eco,setup_slack_ns,-0.066413
+sbuf_eco,power_mw,270.94
+sbuf_eco,setup_slack_ns,-0.336871
 sbuf_eco,synth_cells,33594
 sbuf_eco,timed_endpoints,21602
-sbuf_eco,wire_length_um,1.02713e+06
+sbuf_eco,wire_length_um,1.04001e+06

@@ -131,6 +131,13 @@ Closed:
   read 100 ps better at 703ee91, and the router leaves 26 violations instead of 195 (48fef40).
 - Every partition scan output has a port buffer of its own, and the stitch checks it (48fef40;
   sign-off's port buffer item passes).
+- Top hold at sign-off: a stage on the routed top (`top-fix`, 5b19459) repairs hold, slew and
+  capacitance on the top's own extraction and routes only the changed nets again; every hold
+  item of the top's sign-off passes (+5.2 ps at FF, -27.8 ps before). The flat hold miss that
+  remains (-22.8 ps at FF) lies inside the partitions.
+- Top supply drop at the partitions: with M6 straps every 2.7 um over the partitions and the
+  top's M5 every 5.4 um (2ad6d41) the partitions no longer hold the worst drop (7.38% before);
+  the worst is now 2.95% VDD and 3.59% VSS at the fifo's register files (open).
 
 Open (signoff/pending gives each row's figure and cause):
 - Top (5b19459, on the partition of 48fef40): setup -337.3 ps at SS (328 endpoints), worst
@@ -180,7 +187,10 @@ Open (signoff/pending gives each row's figure and cause):
   every hold item passes; port register skew 75.6 ps, clock slew 118.9 ps at TT, the base's slew
   pins and IR; frozen failed on the base's clone split buffer, which on this base is
   `clock_split_7`, not `clock_split_6`; with the name corrected (signoff/sbuf_eco.toml) `--only
-  frozen` passes 4 of 4. ECO_DRC Its scan shift passes 22 of 22 chains. ECO_CHECKS
+  frozen` passes 4 of 4. DRC shows the base's 6 markers inside a partition. Its scan shift passes
+  22 of 22 chains. Its own checks (`make checks-eco`) read flat setup -336.9 ps at SS,
+  hold -22.8 ps at FF inside the partitions, skew 226.8 ps and 316 clock pins over 60 ps, as the
+  base, and pass Vt mix. SIGNOFF FAIL with 23 checks passed; record rewritten (`--record`).
 - The floorplan-revision ECO on the top of 2ffe7bc (`make eco-finish`, hold margin 30 ps): routed
   clean; `make eco-count` 985 cells added, resized or moved (283 added) against 1,500, 800
   repeaters removed, no clock or macro cell changed; moved paths setup +16.7 ps and hold +19.9 ps

@@ -66,7 +66,7 @@ views and is an estimate.
 | mutants caught, whole block | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors 18, 28 and 102); 25 of 30, 14 of 20 with the slots | top sign-off (0690afe) and make mutants (11b5a1b); with the slots top sign-off (a4d0782) |
 | mutants caught, partition's own draw | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; 25 of 30 before the latency cases of 9f6c4c1; 20 of 30, 13 of 20 with the slots | signoff --only lock,design,bench,mutants (9f6c4c1, and 3793218 before), and the full partition sign-off (0690afe) passes its mutants check with the same survivors 21 and 28; with the slots partition sign-off (8b52655) |
 | no control output unknown after any reset | none | none of 4,619 samples | make four-state (9402634, 11b5a1b and 14d26c6) |
-| scan shift through every chain | all chains | partition 4 of 4 (4,027 flops, longest 1,007); top 22 of 22 (20,679 flops, longest 1,007, 2,030 cycles) on the top of 5b19459 and on that of 2ffe7bc; the revision 22 of 22 | make scan-shift-bank (48fef40, 703ee91), make scan-shift-top (5b19459, partition of 48fef40); make scan-shift-top and make scan-shift-eco on the top of 2ffe7bc (partition of 703ee91); both at 0690afe |
+| scan shift through every chain | all chains | partition 4 of 4 (4,027 flops, longest 1,007); top 22 of 22 (20,679 flops, longest 1,007, 2,030 cycles) on the top of 5b19459 and on that of 2ffe7bc; the revision 22 of 22 on both tops | make scan-shift-bank (48fef40, 703ee91), make scan-shift-top (5b19459, partition of 48fef40); make scan-shift-top and make scan-shift-eco on the top of 2ffe7bc (partition of 703ee91); both at 0690afe |
 | partition size, synthesized and placed | about 21,000 cells | 17,957 and 20,772 at `RETURN_DEPTH` 6 (placed with 2,186 taps) | make bank-place (8b52655) |
 | top's own cells, synthesized and placed | about 16,000 (placed about 23,000) | 33,594 synthesized; 52,456 placed with the partitions, fakeregfiles and taps | top sign-off size check and make top-place (0690afe) |
 | partition outline | at most 28,700 um2 | 255.96 x 111.78 um (28,611 um2), 51.1% placed | partition sign-off (8b52655) |
@@ -89,6 +89,8 @@ views and is an estimate.
 | top IR drop | 2.5% | 2.95% VDD, 3.59% VSS at the fifo's register files at the west edge, with M6 over the partitions every 2.7 um and the top's M5 every 5.4 um; 7.38% and 7.37% at u_bank3 on the earlier grid (7.38% and 7.36% at 0690afe) | top sign-off (5b19459, 2ffe7bc, 0690afe) |
 | top DRC (layout deck) | clean | 6 markers (two M4.AUX.3, four M4.S.1), inside a partition: the partition of 48fef40's own six at its second pin channel's mouth; 27 with the partition of 703ee91; ten at 0690afe | top sign-off (5b19459, 2ffe7bc, 0690afe) |
 | flat skew and timing across both levels | 100 ps skew, 0 ps slack | skew 226.8 ps at SS (194.6 at TT, 175.7 at FF); setup -337.3 ps at SS, hold -22.8 ps at FF (96 endpoints; the 50 that the report lists all inside the partitions); clock slew over 60 ps at 316 pins at SS, worst 251.3 ps at u_bank0's u_ram0 macro clock buffer input; Vt mix passes (SLVT 13.0% at the top, 9.5% in each partition); partition floorplan check passes (on the top of 5b19459 and the partition of 48fef40); on the top of 2ffe7bc skew 248.1 ps, setup -152.1 ps, hold -61.9 ps, 272 clock pins over; at 0690afe skew 214.3 ps, setup -304.8 ps, hold -28.9 ps | make checks (5b19459; 2ffe7bc; 0690afe) |
+| revision ECO, cells added, resized or moved | at most 1,500, no clock or partition cell | 974 (281 added, 803 repeaters removed) on the top of 5b19459; 985 on the top of 2ffe7bc; frozen passes (`--only frozen`, with the clone split buffer named for this base) | make eco-count (f46719e; 3f46f98) and revision sign-off (f46719e) |
+| revision setup and hold, signed off, SS/FF | 0 ps | setup -336.9 ps (the base's misses), hold +5.3 ps on the top of 5b19459; moved paths: outputs +332.5 ps, host_out_ready into ready_east -23.7 ps; -66.4 ps and -28.4 ps on the top of 2ffe7bc | revision sign-off (f46719e; 3f46f98 on 2ffe7bc) |
 | protocol models | no error, bound held | no error, bound reached exactly | make model (4c72f62) |
 
 ## What is closed and what is open

@@ -32,7 +32,10 @@ more than 5 fF heavier, runs/closure.rst), port register skew 82.1 ps, clock sle
 register files (7.38% at the partitions on the top of 2ffe7bc), the partition's own FAIL and its 6
 DRC markers; the top's own wiring has none. Record failed as the figures moved and was rewritten
 with `--record`. The top of 2ffe7bc, on the partition of 703ee91, read setup -66.5 ps and hold
--27.8 ps. Release 1.0 is not made.
+-27.8 ps. The floorplan-revision ECO on this top (eco/, f46719e) routed clean with 974 cells added,
+resized or moved (limit 1,500, no clock or partition cell); its `signoff run` ended SIGNOFF FAIL
+with 23 checks passed, on the base's misses and one moved input path (-23.7 ps), and its frozen
+check passes with the base's clone split buffer named for this base. Release 1.0 is not made.
 
 **RTL freeze** is declared at 446da42. Later RTL changes need a reason from a report, a review or
 a failing test, named in their commit. The request queue proof (runs/queue_proof.rst) is such a

@@ -34,8 +34,9 @@ DRC markers; the top's own wiring has none. Record failed as the figures moved a
 with `--record`. The top of 2ffe7bc, on the partition of 703ee91, read setup -66.5 ps and hold
 -27.8 ps. The floorplan-revision ECO on this top (eco/, f46719e) routed clean with 974 cells added,
 resized or moved (limit 1,500, no clock or partition cell); its `signoff run` ended SIGNOFF FAIL
-with 23 checks passed, on the base's misses and one moved input path (-23.7 ps), and its frozen
-check passes with the base's clone split buffer named for this base. Release 1.0 is not made.
+with 23 checks passed on the base's misses, and its frozen check, which failed there because the
+configuration named the earlier base's clone split buffer, passes with the name corrected. On the
+ECO's own routed timing one moved input path misses setup by 23.7 ps. Release 1.0 is not made.
 
 **RTL freeze** is declared at 446da42. Later RTL changes need a reason from a report, a review or
 a failing test, named in their commit. The request queue proof (runs/queue_proof.rst) is such a

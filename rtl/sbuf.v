@@ -149,11 +149,20 @@ module sbuf (
   (* keep *) always @(posedge core_clk) host_rst_q2 <= core_rst_q1;
   (* keep *) always @(posedge core_clk) apb_rst_q2 <= core_rst_q1;
 
+  // SAMPLE RESET REGISTER
+  // The sample reset freezes the FIFO write pointer without clearing it, so it must reach
+  // the pointer on an smp_clk edge. Taken straight from the synchronizer, its assertion
+  // follows the pin and can leave the pointer bits split between two counts.
+  reg smp_rst_q1;
+
+  always @(posedge smp_clk)
+    smp_rst_q1 <= smp_rst_sync_n;
+
   wire desc_reset = ~desc_rst_q2;
   wire fifo_core_reset = ~fifo_rst_q2;
   wire host_reset = ~host_rst_q2;
   wire apb_core_reset = ~apb_rst_q2;
-  wire smp_reset = ~smp_rst_sync_n;
+  wire smp_reset = ~smp_rst_q1;
   wire apb_reset = ~apb_rst_sync_n;
 
   // SCAN

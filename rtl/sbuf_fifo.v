@@ -2,7 +2,7 @@
 module sbuf_fifo (
   // SAMPLE HALF
   input          smp_clk,
-  input          smp_reset,          // own synchronized reset
+  input          smp_reset,          // synchronized and registered reset
   input          core_rst_n,         // raw pin
   output         smp_half_reset,
   input          entry_valid,

@@ -172,7 +172,7 @@ bank-route: bank-grt
 # full reroute after a complete repair lost the repair's gain and left 83
 # router violations (runs/closure.rst).
 bank-eco: bank-route
-	$(call run_stage,$(BANK)/eco.odb,$(BANK)/route.odb $(BANK_SDC) flow/scripts/eco.tcl flow/scripts/rc.tcl \
+	$(call run_stage,$(BANK)/eco.odb,$(BANK)/route.odb $(BANK_SDC) flow/scripts/eco.tcl flow/scripts/vt_swap.tcl flow/scripts/rc.tcl \
 	  flow/scripts/extract.tcl flow/scripts/clock.tcl flow/scripts/open.tcl,\
 	  $(BANK_REPAIR) ECO_REROUTE=none $(call openroad_stage,sbuf_bank,route,flow/scripts/eco.tcl,eco))
 
@@ -298,8 +298,8 @@ top-route: top-grt
 # data's wires over the partitions and through the spine are known only here.
 # Threshold voltage swap only, as in the partition.
 top-eco: top-route
-	$(call run_stage,$(TOP)/eco.odb,$(TOP)/route.odb $(TOP_SDC) $(TOP_FINAL_LIBS) flow/scripts/eco.tcl flow/scripts/rc.tcl \
-	  flow/scripts/extract.tcl flow/scripts/clock.tcl flow/scripts/open.tcl,\
+	$(call run_stage,$(TOP)/eco.odb,$(TOP)/route.odb $(TOP_SDC) $(TOP_FINAL_LIBS) flow/scripts/eco.tcl flow/scripts/vt_swap.tcl \
+	  flow/scripts/rc.tcl flow/scripts/extract.tcl flow/scripts/clock.tcl flow/scripts/open.tcl,\
 	  $(TOP_REPAIR) ECO_REROUTE=none $(call openroad_stage,sbuf,route,flow/scripts/eco.tcl,eco))
 
 # Hold, slew and capacitance repair on the routed top's extracted wires, with
@@ -315,7 +315,7 @@ FIX_HOLD_MARGIN = 15
 FIX_ROUTE_TRIES = 5
 top-fix: top-eco
 	$(call run_stage,$(TOP)/fix.odb,$(TOP)/eco.odb $(TOP_SDC) $(TOP_FINAL_LIBS) flow/scripts/fix.tcl \
-	  flow/scripts/fix_route.tcl eco/access.tcl flow/scripts/rc.tcl flow/scripts/extract.tcl \
+	  flow/scripts/fix_route.tcl flow/scripts/vt_swap.tcl eco/access.tcl flow/scripts/rc.tcl flow/scripts/extract.tcl \
 	  flow/scripts/clock.tcl flow/scripts/open.tcl,\
 	  rm -f $(TOP)/reports/eco_access.rpt && \
 	  $(TOP_REPAIR) HOLD_MARGIN=$(FIX_HOLD_MARGIN) $(call openroad_stage,sbuf,eco,flow/scripts/fix.tcl,fix) && \

@@ -15,8 +15,9 @@ set block [ord::get_db_block]
 # the routed wires, repairs slew, capacitance and hold against them, and
 # gives only the nets whose pins changed or moved new guides; the route that
 # follows (fix_route.tcl) keeps every other wire, as the floorplan revision's
-# ECO does. Setup is left to the threshold voltage swap before it: setup
-# repair spends cells on paths that the reroute then changes.
+# ECO does. Setup is left to threshold voltage swaps before this stage and
+# after the reroute (fix_route.tcl): setup repair spends cells on paths that
+# the reroute then changes.
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -37,6 +37,23 @@ report_stage_timing $reports/fix
 tee -file $reports/fix_summary.rpt -append {report_check_types -max_slew -max_capacitance -violators}
 report_clock_tree $reports/fix_clock.rpt
 
+# SETUP ON THE NEW WIRES
+# Nets that the repair routed again can run longer than the wires they
+# replace where the spine is crowded: on the top of 5b19459, 43 of them grew
+# by more than 5 fF and setup went from -50.3 ps to -337.3 ps. The cells of
+# the failing paths are therefore swapped to SLVT once more on this
+# extraction, and every wire stays.
+source $::env(FLOW_DIR)/scripts/vt_swap.tcl
+lassign [swap_to_slvt [ord::get_db_block] $work/fix_after.spef [expr {$::env(HOLD_MARGIN) + 10.0}]] \
+  swapped slvt logic
+set report [open $reports/fix_swap_summary.rpt w]
+puts $report "cells swapped to SLVT: $swapped\nSLVT cells: $slvt of $logic logic cells"
+close $report
+puts "cells swapped to SLVT after the reroute: $swapped; SLVT $slvt of $logic"
+write_db $work/fix.odb
+report_stage_timing $reports/fix_swap
+tee -file $reports/fix_swap_summary.rpt -append {report_check_types -max_slew -max_capacitance -violators}
+
 if {[llength $findings] > 0} {
   puts [join $findings "\n"]
   error "[llength $findings] findings in the database after the repair"

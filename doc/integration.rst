@@ -112,7 +112,8 @@ no order is required at power-up beyond holding each reset for 100 ns with
 its clocks running. The longest internal chain, that of ``core_rst_n``, takes
 42 ns, so 100 ns covers it more than twice. After release the core ports
 leave their idle values no later than the cycle after the sixth core_clk
-edge, the packer takes samples from the fourth smp_clk edge, and the APB
+edge, the packer takes samples from the fourth smp_clk edge after
+``core_rst_n`` and from the fifth after ``smp_rst_n``, and the APB
 slave completes accesses from the fourth apb_clk edge. What each reset does
 to the ports is given in the specification, section *Resets*.
 

@@ -574,6 +574,13 @@ own copy of the second stage, fed from ``core_rst_q1``, so all core registers
 leave reset in the same cycle and no single register drives a reset across
 the die.
 
+The sample synchronizer's output also passes one register (``smp_rst_q1``)
+before it reaches the packer and the FIFO's write half. The sample reset
+freezes the FIFO write pointer without clearing it, so the freeze must change
+only at an smp_clk edge. In general, a register that reads a reset in its
+next state is either cleared by that reset or takes it from a register or
+synchronizer on its own clock.
+
 Each reset alone
 ----------------
 
@@ -599,8 +606,11 @@ Each reset alone
    * - smp_rst_n
      - Packer and FIFO write side cleared, FIFO read side flushed. The
        descriptor manager closes the open sector with ``error`` at its
-       committed length after all its launched writes have committed. After
-       the reset, samples are dropped until the next ``smp_start``.
+       committed length after all its launched writes have committed.
+       Entries still in the FIFO are dropped, so a sector whose first word
+       had not reached the descriptor manager gets no table entry and its
+       tag is not used. After the reset, samples are dropped until the next
+       ``smp_start``.
      - Table, readers, banks, host bus, APB.
      - Samples ignored.
    * - apb_rst_n
@@ -617,8 +627,10 @@ the state. After the pin rises:
 - the core ports leave their idle values no later than the cycle after the
   sixth core_clk edge (synchronizer up to three edges, reset pipeline two,
   first update one),
-- the packer takes samples from the fourth smp_clk edge after the rise of
-  ``smp_rst_n`` or of ``core_rst_n``, waiting for a start mark,
+- the packer takes samples and marks from the fourth smp_clk edge after the
+  rise of ``core_rst_n`` and from the fifth after the rise of ``smp_rst_n``,
+  waiting for a start mark. Samples and marks of the edge before may be taken
+  or dropped, and earlier ones are dropped,
 - the APB slave completes accesses whose setup phase starts at or after the
   fourth apb_clk edge. An earlier access is held with ``apb_ready`` low.
 
@@ -646,10 +658,11 @@ longest chain for each reset is:
        half leaves reset.
      - 42 ns
    * - smp_rst_n
-     - Sample logic cleared (one edge at 10 ns), then the cleared write
-       pointer passes the core half's pointer synchronizer (two core edges).
-       The core half enters reset within four core edges.
-     - 12 ns
+     - Sample logic cleared (two edges at 10 ns, ``smp_rst_q1`` included),
+       then the frozen write pointer passes the core half's pointer
+       synchronizer (two core edges). The core half enters reset within four
+       core edges.
+     - 22 ns
    * - apb_rst_n
      - APB registers cleared (one edge at 10 ns), then the cleared request
        toggle passes the core's handshake synchronizer (two core edges).

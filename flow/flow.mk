@@ -1,8 +1,9 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
 # Threads of every OpenROAD and synthesis stage. Runs repeat exactly only at the
-# same count; the levels are built one after the other, so a stage takes 12 of the
-# machine's 15 cores and leaves the rest to sign-off and checks.
+# same count; the levels are built one after the other, so a top stage takes 12 of
+# the machine's 15 cores and leaves the rest to sign-off and checks. The
+# partition's stages take 8, the count of its builds of record.
 NUM_CORES ?= 12
 FLOW_BUILD = build/flow
 ASAP7 = $(FLOW_HOME)/platforms/asap7
@@ -80,6 +81,10 @@ sbuf_bank_settings = SDC_FILE=$(BANK_SDC) \
   MACRO_LIBS=$(ASAP7)/lib/NLDM/fakeram_256x128.lib \
   MAX_ROUTING_LAYER=M5 PLACE_DENSITY=0.45 \
   ROUTING_ADJUSTMENT=0.05 CHANNEL_SPLIT=1 WIRE_RC_FIT=1
+
+BANK_STAGES = bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-abstract bank-stitch \
+  bank-cts bank-grt bank-route bank-eco bank-finish bank-views bank-place-func
+$(BANK_STAGES): NUM_CORES = 8
 
 .PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-abstract
 

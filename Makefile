@@ -5,8 +5,8 @@ include flow/flow.mk
 include formal/formal.mk
 include eco/eco.mk
 
-.PHONY: all ci bench mutants coverage four-state early early-bank early-top model clean check-floorplan \
-  check-floorplan-top scan-shift scan-shift-bank scan-shift-top
+.PHONY: all ci bench mutants coverage four-state reset-split early early-bank early-top model clean \
+  check-floorplan check-floorplan-top scan-shift scan-shift-bank scan-shift-top
 
 all: bank-place
 
@@ -22,6 +22,9 @@ coverage:
 
 four-state:
 	bash scripts/four_state/run.sh
+
+reset-split:
+	env JOBS=$(JOBS) bash scripts/reset_split/run.sh
 
 # PROTOCOL MODELS
 model:

@@ -48,6 +48,8 @@ wait $proof_job
 count $?
 step bench_rules make --no-print-directory bench-rules
 count $?
+step reset_split make --no-print-directory reset-split JOBS=4
+count $?
 wait $function_job
 count $?
 step coverage make --no-print-directory coverage JOBS=6 &

@@ -259,6 +259,7 @@ yices for the request queue proof, KLayout for the GDS, and rumur for the protoc
 | `make proof-queue`, `make bench-rules` | the request queue proof (SBY, yices) and the bench with the partitions' port rules bound in |
 | `make bench`, `make coverage`, `make mutants` | the twelve bench runs under signoff, with coverage or mutants |
 | `make four-state` | the four-state reset run in Icarus |
+| `make reset-split` | `smp_rst_n` falling inside an smp_clk edge's setup window, on two copies of the top in Icarus (in CI) |
 | `make model` | the Murphi models (outside CI, about ten minutes) |
 | `make bank-place`, `make top-place` | each level through global placement |
 | `make bank-views`, `make top-finish` | each level to GDS (and the partition's views) |

@@ -35,7 +35,7 @@ the flush counts as stale. Ten fixed seeds run, each a different mix.
 Before and after
 ----------------
 
-Commands, on branch h25 at 6520347, pinned to cores 8 to 14::
+Commands, at 6520347, pinned to cores 8 to 14::
 
     git archive 73f7f1e rtl | tar -x -C build/rtl_73f7f1e
     make reset-split JOBS=4 RTL_DIR=build/rtl_73f7f1e/rtl OUT=build/reset_split_73f7f1e

@@ -251,6 +251,27 @@ foreach pin $host_pins {
     set net [input_net $inst]
   }
 }
+# A hold buffer (HB*) that the base put between host_out_ready and
+# ready_east was sized for the base's input budget, and goes too. The ECO's
+# hold repair judges the input again under the revision's budget: on the top
+# of 5b19459, four kept HB4 buffers left this path 23.7 ps short of setup.
+set net [[$block findBTerm host_out_ready] getNet]
+while 1 {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    error "net [$net getName] on the host_out_ready path has [llength $loads] loads"
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {$inst eq [dict get $registers host_out_ready]} {
+    break
+  }
+  if {[string match HB* [[$inst getMaster] getName]]} {
+    lappend repeaters [$inst getName]
+  }
+  set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  set net [[lindex $outputs 0] getNet]
+}
+
 puts "output and input repeaters to remove: [llength $repeaters]"
 if {[llength $repeaters] > 0} {
   remove_buffers {*}$repeaters

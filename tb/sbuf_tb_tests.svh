@@ -924,6 +924,60 @@
         end
   endtask
 
+  // Two readers wait on the last word of the open sector, which the close commits: a partial word
+  // (1 to 8 samples with the end mark), or a full word whose entry carries the end mark (16 samples,
+  // the end mark in the second cycle). The sector holds 1 to 5 full words before it, and nothing
+  // else runs. The close releases both first requests in one cycle on the macro just written, and
+  // the arbiter takes them by reader index, one a cycle, since the macro has one port.
+  task automatic firsts_at_close();
+    int     pairs [6][2];
+    int     s;
+    int     words;
+    int     tail;
+    int     low;
+    int     high;
+    int     offset [2];
+    longint beat [2];
+    pairs = '{'{0, 3}, '{1, 2}, '{0, 1}, '{2, 3}, '{0, 2}, '{1, 3}};
+    writer_settle();
+    readers_drain();
+    for (int pair = 0; pair < 6; pair++)
+      for (int ending = 0; ending < 3; ending++) begin
+        low = pairs[pair][0];
+        high = pairs[pair][1];
+        words = 1 + (3 * pair + ending) % 5;
+        tail = ending == 2 ? 16 : 1 + (3 * pair + ending) % 8;
+        write_samples(16 * words, 8, 1'b1, 1'b0);
+        writer_settle();
+        s = newest();
+        for (int n = 0; n < 2; n++) begin
+          beat[n] = -1;
+          offset[n] = sbuf_ref::random_below(tail < 8 ? tail : 8);
+          queue_command(pairs[pair][n], tag_of(s), 16 * words + offset[n], tail - offset[n]);
+        end
+        core_cycles(20);
+
+        if (tail == 16) begin
+          push_cycle(8, 1'b0, 1'b0);
+          push_cycle(8, 1'b0, 1'b1);
+        end else
+          push_cycle(tail, 1'b0, 1'b1);
+        for (int k = 0; k < 400 && (beat[0] < 0 || beat[1] < 0); k++) begin
+          @(posedge core_clk);
+          for (int n = 0; n < 2; n++)
+            if (beat[n] < 0 && rd_data_valid[pairs[pair][n]] === 1'b1)
+              beat[n] = core_cycle;
+        end
+        if (beat[0] < 0 || beat[1] < 0)
+          fail($sformatf("bench plan: readers %0d and %0d gave no beat for word %0d of sector %0d", low, high, words, s));
+        else if (beat[1] != beat[0] + 1)
+          fail($sformatf("reader %0d: first beat %0d cycles after reader %0d's, for first requests released by one close",
+                         high, beat[1] - beat[0], low));
+        writer_settle();
+        readers_drain();
+      end
+  endtask
+
   task automatic test_sector();
     logic [31:0] value;
     ctrl_write(32'h7);
@@ -993,6 +1047,7 @@
     status_read(value);
     check_recent(1);
 
+    firsts_at_close();
     fifo_full();
   endtask
 

@@ -59,12 +59,13 @@ before a word enters its return queue.
      - *Store addressing* (the words of a bank rotate over its eight
        macros), *Issue decision* (the reader requests its next word)
    * - crowd
-     - At most one first request in a cycle lies off the macro of the write
-       that the bank took three edges earlier.
+     - At most one first request in a cycle lies off the macros of the writes
+       that the bank took three and four edges earlier.
      - *Table port* (one lookup grant a cycle), *Latency* (a first request
        follows its lookup by one edge), *Protocol rules*, Open sector, *Write
        path* (bank register at t+1, macro write and commit at t+2), *Issue
-       decision* (the commit check and the request register in one cycle)
+       decision* (the commit check and the request register in one cycle, a
+       broadcast that closes the sector applied one cycle later)
    * - write
      - Writes come at least 4 edges apart, and writes to one macro at least
        32 edges apart.
@@ -75,13 +76,18 @@ Note that the crowd rule is not the specification's own sentence. Section
 cycle, but it derives this for commands whose first word is committed at
 acceptance. A command that waits for the commit sends its first request in
 the cycle after the commit broadcast, so readers that wait on one word send
-theirs together, three edges after the bank took that word's write. A scratch
-copy of the bench (the host run replaced by four readers waiting on word 32
-of an open sector) showed this at bank 0::
+theirs together, three edges after the bank took that word's write. When the
+same table write closes the sector (a partial last word, or a full last word
+whose FIFO entry carries the end mark), the readers apply it one cycle later
+and their first requests come four edges after the write. Writes to one bank
+are at least four edges apart, so at most one of the two macros is admitted
+in any cycle. A scratch copy of the bench (the host run replaced by four
+readers waiting on word 32 of an open sector) showed the first case at
+bank 0::
 
     PROBE sbuf_tb.dut.u_bank0.u_rules_check: first requests 1111 together, written valid 1 macro 0
 
-The rule admits that case and nothing else. Without it the proof fails (see
+The rule admits these cases and nothing else. Without it the proof fails (see
 below). Until then none of the twelve bench runs sent two first requests to a
 bank in one cycle (a probe counted 0 such cycles at 0be994e), so we added the
 case to the latency run (61a8619). Four readers wait for one word of the open
@@ -94,6 +100,9 @@ cycles after acceptance), and with Verilator's error limit raised it also
 fails the new one::
 
     BENCH FAIL at 25591.064 ns: reader 1: first beat -1 cycles after reader 0's, for first requests released by one commit
+
+The sector run has the same case for a last word that the close commits
+(section *Crowd rule at a close*).
 
 The rules also read only the macro bits of an address (``rq_addr[2:0]`` of
 each reader, ``wr_addr[2:0]``), which admits more traffic than the

@@ -11,7 +11,7 @@ module sbuf_bank_rules (
   output [3:0]  spacing_broken,   // a request too soon after the reader's previous one
   output [3:0]  first_broken,     // a first request before the reader's last word has settled
   output [3:0]  order_broken,     // a streaming request off the macro after the reader's previous one
-  output        crowd_broken,     // first requests of one cycle, more than one off the macro just written
+  output        crowd_broken,     // first requests of one cycle, more than one off the macros just written
   output        write_broken,     // a write too soon after the previous one
   output        macro_broken      // a write too soon after the previous one to its macro
 );
@@ -71,8 +71,8 @@ endgenerate
 // WRITE HISTORY
 reg [2:0]  since_write;
 reg [47:0] since_macro;
-reg [2:0]  written_valid;       // writes taken at the last three edges, newest in bit 0
-reg [8:0]  written_macro;
+reg [3:0]  written_valid;       // writes taken at the last four edges, newest in bit 0
+reg [11:0] written_macro;
 
 wire [7:0] macro_recent;
 
@@ -81,10 +81,10 @@ assign macro_broken = !reset & wr_valid & (macro_recent != 8'd0);
 
 always @(posedge core_clk) begin
   if (reset)
-    written_valid <= 3'd0;
+    written_valid <= 4'd0;
   else
-    written_valid <= {written_valid[1:0], wr_valid};
-  written_macro <= {written_macro[5:0], wr_addr[2:0]};
+    written_valid <= {written_valid[2:0], wr_valid};
+  written_macro <= {written_macro[8:0], wr_addr[2:0]};
 end
 
 always @(posedge core_clk) begin
@@ -115,16 +115,18 @@ generate
 endgenerate
 
 // FIRST REQUESTS OF ONE CYCLE
-// Lookups are granted one a cycle, so only first requests that waited for the commit of the
-// word written three edges before can meet another first request. Only the macro of that
-// word is compared.
+// Lookups are granted one a cycle, so only first requests that waited for a commit can meet
+// another first request. They come three edges after the bank took the word's write, or four
+// when the same table write closes the sector, because the reader applies a close one cycle
+// later than a commit. Only the macros of those two writes are compared.
 reg [2:0] lookup_firsts;
 integer   i;
 
 always @* begin
   lookup_firsts = 3'd0;
   for (i = 0; i < 4; i = i + 1)
-    if (rq_valid[i] & rq_first[i] & !(written_valid[2] & (rq_addr[11*i +: 3] == written_macro[8:6])))
+    if (rq_valid[i] & rq_first[i] & !(written_valid[2] & (rq_addr[11*i +: 3] == written_macro[8:6])) &
+        !(written_valid[3] & (rq_addr[11*i +: 3] == written_macro[11:9])))
       lookup_firsts = lookup_firsts + 3'd1;
 end
 

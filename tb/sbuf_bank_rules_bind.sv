@@ -63,7 +63,7 @@ always @(posedge core_clk) begin
                        r, rq_addr[11*r +: 3], u_rules.last_macro[3*r +: 3]));
     end
     if (crowd_broken)
-      fail($sformatf("first requests %b in one cycle, only one may be off the macro written three cycles before",
+      fail($sformatf("first requests %b in one cycle, only one may be off the macros written three and four cycles before",
                      rq_valid & rq_first));
     if (write_broken)
       fail($sformatf("write %0d cycles after the previous one, 4 at least", u_rules.since_write));

@@ -203,6 +203,11 @@ broadcast register for the open sector and from the table entry for a closed
 one. Offsets inside the sector need no wrap bit, which keeps the compare short
 and correct across the ring's wrap.
 
+A broadcast that closes the sector is applied one cycle later than a commit,
+so that a command whose first sample lies past the final length is stopped
+before it issues. First requests released by such a broadcast therefore come
+one edge later.
+
 The command's own words and flags (second, third and last word, whether the
 first beat spans two words, a length of 0 and the end) are formed from the
 command register and registered beside the issue logic by the grant of the

@@ -437,11 +437,99 @@ The partition figures come from ``signoff run signoff/sbuf_bank.toml -j 3
 with the slots. The mutant results and survivors are in *Mutant runs*,
 section *Request queue without slots*.
 
+Crowd rule at a close
+---------------------
+
+The crowd rule first admitted only the macro written three edges before. The
+sector run's case ``firsts_at_close`` (ae05d94) broke it. Two readers wait on
+word k of an open sector that holds k full words (k from 1 to 5), and the
+writer then ends the sector with 1 to 8 samples and the end mark in one
+cycle, or with 16 samples and the end mark in the second cycle. Either way
+the last word's commit and the close are one table write. The reader
+compares with ``bc_commit`` in the broadcast cycle only when the broadcast
+does not close the sector, and takes a closing one into ``issue_commit``
+first, so that ``issue_past`` can stop a command whose first sample lies past
+the final length. Both first requests therefore reach the bank four edges
+after it took the word's write. At ae05d94 ``make bench-rules`` gave 11
+passed and 1 failed::
+
+    FAIL sector
+    BENCH FAIL at 8596.051 ns: sbuf_tb.dut.u_bank3.u_rules_check: first requests 1001 in one cycle, only one may be off the macro written three cycles before
+
+With Verilator's error limit raised, all 18 trials of the case (six reader
+pairs, each with two partial endings and one full ending) broke the rule,
+and the bench's own checks passed. The request queue handled every crowd, so
+only the rule was wrong.
+
+At 8046b65 the rule counts the macros of the writes that the bank took three
+and four edges earlier. We checked that this describes the readers. In the
+RTL, first requests come only from lookup answers, one grant a cycle, and
+from commands that waited for their first word, because the credit never
+holds a first request back at ``RETURN_DEPTH`` 3 or more (specification,
+*Latency*). A waiting command is released by the commit of its first word,
+one word a broadcast, so its first request lies on the macro of the write
+three edges before, or four when that commit closes the sector. A probe bound
+beside the rules in a scratch build recorded, for each first request in a
+cycle with two or more at one bank, how many edges earlier the bank had taken
+a write to its macro:
+
+================================  ======  ============  ============  ========
+run (first requests counted)      crowds  three edges   four edges    lookups
+================================  ======  ============  ============  ========
+latency, seed 1                   21      44            0             4
+sector, seed 1                    18      0             36            0
+other ten runs, seed 1            0       0             0             0
+random, seeds 2 to 501            17      33            0             1
+================================  ======  ============  ============  ========
+
+The lookups lay on no macro written in the eight edges before. The random
+run did not send first requests released by a close together in any of
+these seeds, so only the sector run's case exercises the wider rule.
+
+The new rule was seen to fail on a copy of ``sbuf_reader_issue`` that
+applies a close two cycles after a commit. The sector run then fails at its
+first trial, one cycle later than with the old rule::
+
+    BENCH FAIL at 8596.940 ns: sbuf_tb.dut.u_bank3.u_rules_check: first requests 1001 in one cycle, only one may be off the macros written three and four cycles before
+
+The case's own check (first beats one cycle apart in reader order) fails in
+all 18 trials on a copy of the arbiter that lets the higher reader win a tie
+of first requests (``reader 3: first beat -1 cycles after reader 0's, for
+first requests released by one close``).
+
+The case is part of the sector run, not a run of its own, because the
+sign-off bench's design check allows at most twelve runs (``bench/runs: 12
+runs (at most 12)``). The sector run takes 13,440 ns with it against 11,231
+ns before (limit 50,000 ns). The latency run, at 39,611 ns, had less room.
+
+==========================================  ======================  ==========================
+run                                         ae05d94 (old rule)      7123911
+==========================================  ======================  ==========================
+``make bench-rules``                        11 of 12 (sector        12 of 12, 60 s with the
+                                            fails)                  build
+``make proof-queue``, prove, smtbmc yices   depth 10, PASS, 7 s     depth 10, PASS, 11 s
+``make proof-queue``, cover, depth 24       6 of 6, steps 3 to 9    6 of 6, steps 3 to 9
+``make bench JOBS=4``                       not run                 bench 17 of 17 items, 55 s
+==========================================  ======================  ==========================
+
+The old rule's proof time is from cfffc1c, where the rules were the same. In
+scratch copies the proof with the new rule also passes at depth 8 (11 s) and
+with ``RETURN_DEPTH`` 3 (12 s). A seventh cover, readers 0 and 3 sending
+first requests to the macro written four edges before, is reached at step 6
+with the new rule and unreached with the old one.
+
+The gate-level runs of the sign-off bench were not made, because this build
+has no netlists, so the case has run on the RTL only. ``make coverage`` and
+``make mutants`` were not run again.
+
 What remains
 ------------
 
 - The crowd rule is derived from several sections and is not stated in the
   specification as such.
+- The crowd rule admits a crowd on the macro written four edges before after
+  every write, though only a commit that closes the sector releases one, so
+  it admits more than the readers send.
 - The rules are checked in ``bench-rules``, which CI runs, and not in the
   sign-off bench.
 - The proof takes ``scan_en`` low. Shift mode is not covered.

@@ -62,9 +62,9 @@ views and is an estimate.
 |---|---|---|---|
 | reader rate, workload (four readers, whole sectors, writer at 600 MHz) | 8.0 samples per cycle | 8.0 | make coverage (0941df1); top sign-off (a4d0782) |
 | command to first beat | at most 10 cycles | 10 at most | make coverage (0941df1); top sign-off (a4d0782) |
-| bench runs on the RTL | all pass | 12 of 12 (17 of 17 items) | top sign-off (a4d0782); make bench (9f6c4c1) |
-| bench with the partitions' port rules checked | all pass | 12 of 12 | make bench-rules (11b5a1b) |
-| no request reaches a waiting request queue head under the port rules | proof | proved by k-induction at depth 10 | make proof-queue (11b5a1b) |
+| bench runs on the RTL | all pass | 12 of 12 (17 of 17 items) | top sign-off (a4d0782); make bench (7123911) |
+| bench with the partitions' port rules checked | all pass | 12 of 12 | make bench-rules (7123911) |
+| no request reaches a waiting request queue head under the port rules | proof | proved by k-induction at depth 10 | make proof-queue (7123911) |
 | line and branch coverage, whole block | 90% each | 100% and 100% (864 of 864, 465 of 465); 98.8% and 98.4% with the slots | make coverage (9f6c4c1); with the slots make coverage (0941df1) and top sign-off (a4d0782) |
 | branch coverage, partition's own modules | 90% | 100% (48 of 48); 89.2% (66 of 74) with the slots, whose eight arms never act | signoff --only lock,design,bench,coverage,mutants (11b5a1b), and the full partition sign-off (0690afe) passes its coverage check; with the slots partition sign-off (8b52655) |
 | mutants caught, whole block | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors 18, 28 and 102); 25 of 30, 14 of 20 with the slots | top sign-off (0690afe) and make mutants (11b5a1b); with the slots top sign-off (a4d0782) |

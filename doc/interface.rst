@@ -225,7 +225,8 @@ STATUS.core_in_reset           22     core        The core is in reset. Bits 21:
 TABLE_INDEX.index              4:0    0           Table entry to read. A write starts a table
                                                   read.
 TABLE_DATA0.entry              31:0   0           Entry bits 31:0. Bits 8:0 commit, 21:9
-                                                  length, 31:22 start[9:0].
+                                                  length, 31:22 start[9:0]. An entry whose
+                                                  valid bit is clear reads as 0.
 TABLE_DATA1.entry              13:0   0           Entry bits 45:32. Bits 2:0 start[12:10],
                                                   10:3 tag, 11 error, 12 closed, 13 valid.
 TABLE_DATA1.done               31     0           The entry of the last TABLE_INDEX write is
@@ -242,12 +243,13 @@ IRQ_STATUS within eight apb_clk cycles.
 
 A STATUS read takes a snapshot of one core cycle through the handshake and
 holds ``apb_ready`` low until it arrives, at most eight apb_clk cycles after
-the setup phase. A TABLE_INDEX write completes without waiting, clears
-``done``, and sends the read to the core, which serves it within five core
-cycles. It starts a read whatever its strobes, and changes the index only when
-``apb_strb[0]`` is high. TABLE_DATA0 and TABLE_DATA1 are loaded and ``done``
-is set within eight apb_clk cycles after the write completes. A read of
-TABLE_DATA0 or TABLE_DATA1 before that returns the previous entry with
+the setup phase. A TABLE_INDEX write completes without waiting, or with at
+most one wait state when its setup phase directly follows a STATUS read. It
+clears ``done`` and sends the read to the core, which serves it within five
+core cycles. It starts a read whatever its strobes, and changes the index only
+when ``apb_strb[0]`` is high. TABLE_DATA0 and TABLE_DATA1 are loaded and
+``done`` is set within eight apb_clk cycles after the write completes. A read
+of TABLE_DATA0 or TABLE_DATA1 before that returns the previous entry with
 ``done`` clear.
 
 
@@ -319,9 +321,11 @@ Requests that meet
        values.
    * - CTRL.write_enable cleared while a sector is open
      - The packer closes the sector with ``error`` at its current length,
-       flushing its partial word, at the smp_clk edge at which the bit
-       arrives (within three edges). Samples and marks are then dropped until
-       the first start mark after write_enable is set again.
+       flushing its partial word. The new value takes effect at the second or
+       third smp_clk edge after the write completes. Samples and marks taken
+       before that edge are handled under the old value, and those taken from
+       it on under the new one. Samples and marks are then dropped until the
+       first start mark after write_enable is set again.
    * - ``host_in_valid`` while ``host_in_ready`` is low
      - Forwarded unchanged. The block applies no flow control.
 
@@ -356,3 +360,42 @@ Every output has a defined value in every cycle after reset.
        may appear.
    * - ``scan_out``
      - The last flop of each chain. It has a meaning only in shift mode.
+
+
+Bank partition
+==============
+
+``sbuf_bank`` is built and signed off as a level of its own, and ``sbuf``
+places four of them (``u_bank0`` to ``u_bank3``, bank k taking the words
+with ``w[1:0]`` = k). Every port is on core_clk. Bit r of a per-reader port
+belongs to reader r.
+
+==================  ===  =====  ===================================================
+Port                Dir  Width  Meaning
+==================  ===  =====  ===================================================
+``core_clk``        in   1      Core clock.
+``rst_n``           in   1      Synchronous reset, active low, registered once
+                                inside.
+``scan_en``         in   1      Shift enable and clock gate test enable.
+``scan_in[3:0]``    in   4      Chain inputs.
+``scan_out[3:0]``   out  4      Chain outputs. Tied low in the RTL, since the flow
+                                stitches the chains after synthesis.
+``wr_valid``        in   1      Write of a word into this bank.
+``wr_addr[10:0]``   in   11     Word address inside the bank (``w[12:2]``), macro
+                                in bits 2:0 and row in bits 10:3.
+``wr_data[127:0]``  in   128    Write data.
+``rq_valid[3:0]``   in   4      Word request of reader r.
+``rq_addr[43:0]``   in   44     Request address of reader r in bits 11r+10 to 11r,
+                                in the format of ``wr_addr``.
+``rq_first[3:0]``   in   4      Reader r's request is the first of its command.
+``rt_valid[3:0]``   out  4      The head of reader r's return queue holds a word.
+``rt_data[511:0]``  out  512    Head word of reader r in bits 128r+127 to 128r.
+``rt_pop[3:0]``     in   4      Reader r takes its head word at this edge.
+``rt_fill[3:0]``    out  4      High in the cycle before a word enters reader r's
+                                return queue.
+==================  ===  =====  ===================================================
+
+The parameter ``RETURN_DEPTH`` (3 to 6) is the number of words that a reader
+may have requested from the bank and not yet popped, and it sizes the return
+queues. ``sbuf`` uses 6. The writer and the readers must keep the rules of
+the notes "Request queue proof", section *Port rules*.

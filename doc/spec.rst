@@ -286,7 +286,8 @@ testbench check them.
   is idle, or when all requests of its current command have been issued, all
   words of that command are in the return queues (at a head or already popped),
   and at most nine beats of it remain to be transferred. It holds at most one
-  queued command. ``rdN_cmd_ready`` is driven from a register beside the
+  queued command. A command is held, as current or queued, until its last
+  beat is transferred. ``rdN_cmd_ready`` is driven from a register beside the
   pins. It rises one edge after the edge at which these conditions become
   true, so the earliest acceptance is two edges after that one.
 - **Lookup spacing.** A reader starts at most one lookup in five cycles. It
@@ -312,8 +313,10 @@ Latency is counted from the edge at which a command is accepted to the edge
 at which its first beat is in the output register (``rdN_data_valid`` high).
 The bound is ten cycles for each command whose first word, or first two
 words when the first beat spans two, is committed at acceptance, with
-``rdN_data_ready`` high from acceptance on. The testbench reports the largest
-latency seen as ``FIGURE reader_latency_cycles``.
+``rdN_data_ready`` high from acceptance on. The bound also holds for a
+command that ends with the error beat alone because of its length, its entry
+or its offset, or because of a retire during its lookup. The testbench reports
+the largest latency seen as ``FIGURE reader_latency_cycles``.
 
 ====  ==================================================================
 Edge  Event without contention

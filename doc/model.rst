@@ -369,7 +369,9 @@ We had to decide the following to write the models, and the specification should
   sends the count-0 beat. Both were reached, and each ends the command once.
 - ``cmd_ready`` depends only on registered state. "Every word in the return queues" means that
   the reader has no request in its request register, in a bank's request queue or in a macro
-  read. "At most nine beats remain" counts the beats not yet in the output register.
+  read. "At most nine beats remain" counts the beats not yet transferred at the port, those
+  in the output buffer included. The pipeline model counts only those not yet in its output
+  register, so it can accept one beat earlier than the RTL.
 - A first request that is a pair issues only when both banks have a credit.
 - A credit freed by a pop can be used from the next edge.
 - "Older" in the bank arbiter is the order of arrival in the bank. Requests that arrive at the

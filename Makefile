@@ -5,7 +5,7 @@ include flow/flow.mk
 include formal/formal.mk
 include eco/eco.mk
 
-.PHONY: all ci bench mutants coverage four-state reset-split early early-bank early-top model clean \
+.PHONY: all ci bench mutants coverage four-state reset-split latency-retire early early-bank early-top model clean \
   check-floorplan check-floorplan-top scan-shift scan-shift-bank scan-shift-top
 
 all: bank-place
@@ -25,6 +25,10 @@ four-state:
 
 reset-split:
 	env JOBS=$(JOBS) bash scripts/reset_split/run.sh
+
+# Outside CI: a listed miss of the latency bound (runs/latency_retire.rst).
+latency-retire:
+	bash scripts/latency_retire/run.sh
 
 # PROTOCOL MODELS
 model:

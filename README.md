@@ -39,10 +39,14 @@ configuration named the earlier base's clone split buffer, passes with the name 
 ECO's own routed timing one moved input path misses setup by 23.7 ps. Release 1.0 is not made.
 
 **RTL freeze** is declared at 446da42. Later RTL changes need a reason from a report, a review or
-a failing test, named in their commit. The request queue proof (runs/queue_proof.rst) is such a
-reason: it showed that no request queue slot ever fills, and the slots were removed for it at
-c4d001c, the one RTL change since the freeze. Sign-off runs named in this README are on the RTL of
-446da42 unless they say otherwise. Each figure below names the commit of the run that made it.
+a failing test, named in their commit. Two such changes stand. The request queue proof
+(runs/queue_proof.rst) showed that no request queue slot ever fills, and the slots were removed
+for it at c4d001c. At cfffc1c the sample reset reaches the packer and the FIFO's write half
+through a register on smp_clk (`smp_rst_q1`): taken straight from the reset synchronizer, a
+sample reset falling inside the setup window of a write edge could split the FIFO write pointer
+between two counts, and the core half then delivered stale entries (`make reset-split` fails 10 of
+10 mixes on the RTL before it, runs/reset_split.rst). The partition's RTL is that of c4d001c; the
+top's is that of cfffc1c. Each figure below names the commit of the run that made it.
 
 ![Routed top level, cell density](runs/sbuf_final.png)
 
@@ -255,11 +259,12 @@ yices for the request queue proof, KLayout for the GDS, and rumur for the protoc
 
 | command | does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage, the partition's flow through global placement, top synthesis, the early constraint checks of both levels, the request queue proof and the bench with the port rules, and the floorplan and scan target check |
+| `make ci` | the test command: bench, mutants and coverage, the partition's flow through global placement, top synthesis, the early constraint checks of both levels, the request queue proof and the bench with the port rules, the sample reset split run, and the floorplan and scan target check |
 | `make proof-queue`, `make bench-rules` | the request queue proof (SBY, yices) and the bench with the partitions' port rules bound in |
 | `make bench`, `make coverage`, `make mutants` | the twelve bench runs under signoff, with coverage or mutants |
 | `make four-state` | the four-state reset run in Icarus |
 | `make reset-split` | `smp_rst_n` falling inside an smp_clk edge's setup window, on two copies of the top in Icarus (in CI) |
+| `make latency-retire` | a command whose sector is retired after its lookup, timed against the latency bound (outside CI; a listed miss) |
 | `make model` | the Murphi models (outside CI, about ten minutes) |
 | `make bank-place`, `make top-place` | each level through global placement |
 | `make bank-views`, `make top-finish` | each level to GDS (and the partition's views) |
@@ -271,12 +276,9 @@ yices for the request queue proof, KLayout for the GDS, and rumur for the protoc
 | `make check-floorplan` | the partition's floorplan and scan targets |
 
 `build/` holds every result. Stages rerun when the content of their inputs changes. A stage's
-thread count (`NUM_CORES`, 12 by default) is part of its command, and runs repeat exactly only at
-the same count. The partitions of 703ee91 and 48fef40 ran every stage on eight threads (48fef40
-pinned to three to eleven cores; the stage command names threads, not cores), the top of 2ffe7bc and its
-ECO on twelve and eight, and the top of 5b19459 and its ECO on twelve. A clean `make signoff` at
-the default builds the partition at twelve threads, not eight, so its figures and the top's may
-differ from these.
+thread count is part of its command, and runs repeat exactly only at the same count: the
+partition's stages take eight threads and the top's and the revision's twelve (`NUM_CORES`, set
+in flow/flow.mk). The partition of 48fef40 and every later build ran at these counts.
 
 ## Layout
 

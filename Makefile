@@ -26,9 +26,8 @@ four-state:
 reset-split:
 	env JOBS=$(JOBS) bash scripts/reset_split/run.sh
 
-# Outside CI: a listed miss of the latency bound (runs/latency_retire.rst).
 latency-retire:
-	bash scripts/latency_retire/run.sh
+	env JOBS=$(JOBS) bash scripts/latency_retire/run.sh
 
 # PROTOCOL MODELS
 model:

@@ -320,8 +320,11 @@ The bound is ten cycles for each command whose first word, or first two
 words when the first beat spans two, is committed at acceptance, with
 ``rdN_data_ready`` high from acceptance on. The bound also holds for a
 command that ends with the error beat alone because of its length, its entry
-or its offset, or because of a retire during its lookup. The testbench reports
-the largest latency seen as ``FIGURE reader_latency_cycles``.
+or its offset, or because of a retire during its lookup. A command whose
+sector is retired after its lookup answer and before its first beat is not
+held to the ten cycles. Its error beat follows the return of the words already
+requested, at most 18 cycles after acceptance. The testbench reports the
+largest latency seen as ``FIGURE reader_latency_cycles``.
 
 ====  ==================================================================
 Edge  Event without contention
@@ -357,8 +360,17 @@ The remaining four cycles are the most that contention can add:
   credit.
 
 This gives 6 + 3 + 1 = 10 cycles. The pipeline model must show that no
-interleaving of four readers with queued commands, retires and writes
-exceeds it.
+interleaving of four readers with queued commands and writes exceeds it.
+
+The bound for a command retired after its lookup answer comes from the same
+contention. The reader issues one word a cycle from its first request until it
+applies the retire, and it drops the returned words one a cycle in request
+order before the error beat. At the latest, the lookup waits three cycles, the
+first word loses its macro once and the retire arrives as that word returns,
+so the reader requests words up to edge 9. One of the later words can wait
+four cycles at its bank, behind a write and a first request of each other
+reader. The last word is then dropped at edge 17 and the error beat follows at
+the next edge.
 
 
 Throughput

@@ -50,6 +50,8 @@ step bench_rules make --no-print-directory bench-rules
 count $?
 step reset_split make --no-print-directory reset-split JOBS=4
 count $?
+step latency_retire make --no-print-directory latency-retire JOBS=4
+count $?
 wait $function_job
 count $?
 step coverage make --no-print-directory coverage JOBS=6 &

@@ -259,7 +259,7 @@ yices for the request queue proof, KLayout for the GDS, and rumur for the protoc
 
 | command | does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage, the partition's flow through global placement, top synthesis, the early constraint checks of both levels, the request queue proof and the bench with the port rules, the sample reset split run, and the floorplan and scan target check |
+| `make ci` | the test command: bench, mutants and coverage, the partition's flow through global placement, top synthesis, the early constraint checks of both levels, the request queue proof and the bench with the port rules, the sample reset split run, the latency retire run, and the floorplan and scan target check |
 | `make proof-queue`, `make bench-rules` | the request queue proof (SBY, yices) and the bench with the partitions' port rules bound in |
 | `make bench`, `make coverage`, `make mutants` | the twelve bench runs under signoff, with coverage or mutants |
 | `make four-state` | the four-state reset run in Icarus |

@@ -50,8 +50,8 @@ output_ns = [0.0, 0.445]
 [frozen]
 start = "$base/fix.odb"
 keep = ["clock_tree", "placement", "outline"]
-except = ["u_host_pipe.*", "output*", "input*", "hold*", "wire*", "place*", "clock_split_7", "clone_1_u_host_pipe.g_second[5].u_gate.u_cell"]
-reason = "the revision moves the host bus second stage and ready_east beside the new host_out pins, each onto an existing leaf of its clock and enable, moves the host_out port buffers and the host_out_ready input cells with them, and removes the repeaters that led to the old pins on the east edge; the clock tree cells, the partitions, the macros, the other cells and the outline stay as they are. The base's clone of the second stage's gate 5 and its split buffer (clock_split_7 on the base of 5b19459, clock_split_6 on that of 2ffe7bc) stay in place unchanged, but lose every load, because the clone's 11 registers rejoin leaves of gate 14 beside their new places (on the base of 8b52655, where they stayed on it, they sat 230 um from it and missed the slew limit)"
+except = ["u_host_pipe.*", "output*", "input*", "hold*", "wire*", "place*", "clock_split_6", "clone_1_u_host_pipe.g_second[5].u_gate.u_cell"]
+reason = "the revision moves the host bus second stage and ready_east beside the new host_out pins, each onto an existing leaf of its clock and enable, moves the host_out port buffers and the host_out_ready input cells with them, and removes the repeaters that led to the old pins on the east edge; the clock tree cells, the partitions, the macros, the other cells and the outline stay as they are. The base's clone of the second stage's gate 5 and its split buffer (clock_split_6 on the base of 96cd579 and on that of 2ffe7bc, clock_split_7 on that of 5b19459) stay in place unchanged, but lose every load, because the clone's 11 registers rejoin leaves of gate 14 beside their new places (on the base of 8b52655, where they stayed on it, they sat 230 um from it and missed the slew limit)"
 
 [[coverage.exclude]]
 module = "sbuf_reset_sync"

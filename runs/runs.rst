@@ -150,6 +150,13 @@ sbuf       5b19459    routed hold repair  -337.3       -16,692.1      +5.2    --
 sbuf       5b19459    sign-off (SS)       -337.3       -15,620        +5.2    --         0    --
 sbuf_eco   5b19459    detailed route      -336.9       --             +0.6    --         0    --
 sbuf_eco   5b19459    sign-off (SS)       -336.9       -15,400        +5.3    --         0    --
+sbuf       96cd579    clock tree          -207.3       -28,836.1      -160.6  --         --   --
+sbuf       96cd579    repair              -56.6        -881.5         +10.1   --         --   121,605
+sbuf       96cd579    global route        -115.2       -31,477.9      -51.5   0          --   --
+sbuf       96cd579    detailed route      -157.9       -56,276.5      -40.8   --         1    --
+sbuf       96cd579    routed repair       -54.6        -1,558.0       -40.8   --         1    121,605
+sbuf       96cd579    routed hold repair  -237.6       -15,929.9      -33.7   --         0    121,683
+sbuf       96cd579    sign-off (SS)       -237.6       -15,610        -33.7   --         0    --
 =========  =========  ==================  ===========  =============  ======  =========  ===  ===========
 
 From 9904193 on, the tree stage groups the scan chains by clock leaf. The
@@ -241,3 +248,11 @@ wire, which 5b19459 corrects (runs/closure.rst, "Top on the partition of
 The revision's rows of 5b19459 are ``make eco-finish`` at f46719e on the top
 of 5b19459 (twelve threads), timed on its routed wires, and its ``signoff
 run`` (runs/eco.rst).
+
+The top's rows of 96cd579 are the top built again from synthesis on the RTL
+of cfffc1c, with the sample reset register, on the partition of 48fef40 built
+again at 1d3d593 (eight threads, the same figures as 48fef40). The top's stages
+ran on twelve threads, up to the routed repair at 1d3d593 and from the routed
+hold repair on at 96cd579, whose flow inputs are the same. The routed hold
+repair row is timed after the second threshold voltage swap of 4c65985, on
+the rerouted wires (runs/closure.rst, "Top with the sample reset register").

@@ -564,3 +564,49 @@ Not run or open
   IR, antenna, and the project checks (lock, levels, goals, record).
 - The count of 739 is within the specification's 1,500; with the 798
   removed repeaters the change is 1,537 cells.
+
+Base with the sample reset register (96cd579)
+---------------------------------------------
+
+``make eco-finish eco-count`` at 96cd579 (twelve threads) ran the ECO on the
+top built again on the RTL of cfffc1c (runs/closure.rst, "Top with the sample
+reset register"). It is the first base on which the ECO takes off, with the
+repeaters, the hold buffers that the base's repair stage had put on the
+``host_out_ready`` input for the base's 355 ps budget (f46719e): four here,
+and the ECO's own hold repair judged that input again. The route began at
+1,414 violations and ended clean. ``make eco-count``::
+
+    added: 317
+    resized: 2
+    moved: 695
+    removed: 804
+    added, resized or moved: 1014 (limit 1500)
+    clock and macro cells changed: 0
+
+164 registers changed leaf, and 76 clock cells are left without a load (51 on
+the top of 5b19459). Moved paths, from the stage's own reports:
+
+=================================  ===========  ===========  ===========
+path                               placed SS    routed SS    routed FF
+                                   setup        setup        hold
+=================================  ===========  ===========  ===========
+into the moved registers           +31.7 ps     +3.1 ps      +37.4 ps
+first to second stage              +31.7 ps     +8.7 ps      +213.7 ps
+second stage to pins               +217.1 ps    +229.9 ps    +15.5 ps
+ready_east to ready_west           +439.7 ps    +486.7 ps    +139.2 ps
+=================================  ===========  ===========  ===========
+
+``host_out_ready`` into ``ready_east``, which missed setup by 23.7 ps on the
+top of 5b19459 behind those hold buffers, now meets it by 3.1 ps, and every
+moved path meets setup and hold.
+
+``make signoff-eco JOBS=8`` ran the count, ``signoff run
+signoff/sbuf_eco.toml``, the own checks and the scan shift. The sign-off run
+ended SIGNOFF FAIL with 24 checks passed, frozen among them (4 of 4, with the
+clone gate's split buffer named ``clock_split_6`` for this base). Its misses
+are the base's: setup -237.0 ps at SS (280 endpoints), hold -33.7 ps at FF
+(the base's four endpoints), the base's 144 slew pins, IR and six DRC markers
+inside a partition, and the partition's own OPEN. Port register skew is
+93.4 ps at SS (the base 92.5 ps) and the worst clock slew 152.9 ps at TT, at
+the base's moved register ``u_reader0.u_order.select[7].low[1]``. Record
+failed as the figures moved.

@@ -610,3 +610,10 @@ inside a partition, and the partition's own OPEN. Port register skew is
 93.4 ps at SS (the base 92.5 ps) and the worst clock slew 152.9 ps at TT, at
 the base's moved register ``u_reader0.u_order.select[7].low[1]``. Record
 failed as the figures moved.
+
+The own checks of the revision (``make checks-eco``) read what the base's
+read: flat setup -237.0 ps at SS, hold -33.7 ps at FF (208 endpoints), core_clk
+skew 224.1 ps at SS and 313 clock pins over 60 ps, and Vt mix passes (SLVT
+12.17% at the top). ``make scan-shift-eco`` passes all 22 chains.
+
+Not run on this revision: the hand-off set (``make handoff-eco``).

@@ -9,34 +9,33 @@ exactly two core cycles. The block is built in ASAP7 with the ORFS platform's fa
 
 The design is **not signed off**. Both levels have been taken to GDS and judged by `signoff run`
 (runs/closure.rst); every figure below names its run's commit. runs/signoff.csv holds the last
-recorded sign-off figures of each level, the partition of 48fef40 and the top of 5b19459.
+recorded sign-off figures of each level, the partition of 48fef40 and the top and revision of
+96cd579.
 
 The partition of record is `sbuf_bank` built by the flow of 48fef40 (RTL c4d001c, eight threads):
 its wire estimates are scaled to its own extraction (flow/scripts/rc.tcl) and every scan output has
-a port buffer of its own. Its `signoff run` ended SIGNOFF FAIL with 22 checks passed (clocks,
-coverage, mutants, equivalence, gate-level, bench, power 55.9 mW among them). Open: setup -92.8 ps
-at SS (126 endpoints; -154.3 ps at 703ee91), hold -23.5 ps at FF (24 endpoints), 96 slew pins
-(199), 26 router violations at the second pin channel's mouth (195) with 6 DRC markers (28) and 7
-LVS shorts (27); it fails IR (0.583% against 0.5%, at the tree's root buffer, whose load grew; it
-passed at 703ee91) and record (the figures moved; rewritten with `--record`).
+a port buffer of its own. It was built again at 1d3d593 with the same figures, and that build's
+`signoff run` ended SIGNOFF OPEN with 23 checks passed (clocks, coverage, mutants, equivalence,
+gate-level, bench, record, power 55.9 mW among them). Open: setup -92.8 ps at SS (126 endpoints),
+hold -23.5 ps at FF (24 endpoints), 96 slew pins, 26 router violations at the second pin channel's
+mouth with 6 DRC markers and 7 LVS shorts, and IR (0.583% against 0.5%, at the tree's root buffer).
 
-The top of record is the top built by the flow of 5b19459 (twelve threads, RTL c4d001c) on the
-partition of 48fef40, with M6 straps every 2.7 um over the partitions, its tree aimed at the
-partition registers' mean clock arrival, and a repair stage on the routed wires that repairs hold,
-slew and capacitance and routes only the changed nets again (`top-fix`). It routed clean, and its
-`signoff run` ended SIGNOFF FAIL with 23 checks passed (hold at every corner, +5.2 ps at FF; LVS,
-routing, equivalence, gate-level, bench, coverage, mutants, power 271.7 mW): setup -337.3 ps at SS
-(328 endpoints; the routed top read -50.3 ps before the repair stage, which routed 43 nets again
-more than 5 fF heavier, runs/closure.rst), port register skew 82.1 ps, clock slew 128.7 ps at
-`ready_east`, 87 slew pins and 3 capacitance pins, IR drop 2.95% VDD and 3.59% VSS at the fifo's
-register files (7.38% at the partitions on the top of 2ffe7bc), the partition's own FAIL and its 6
-DRC markers; the top's own wiring has none. Record failed as the figures moved and was rewritten
-with `--record`. The top of 2ffe7bc, on the partition of 703ee91, read setup -66.5 ps and hold
--27.8 ps. The floorplan-revision ECO on this top (eco/, f46719e) routed clean with 974 cells added,
-resized or moved (limit 1,500, no clock or partition cell); its `signoff run` ended SIGNOFF FAIL
-with 23 checks passed on the base's misses, and its frozen check, which failed there because the
-configuration named the earlier base's clone split buffer, passes with the name corrected. On the
-ECO's own routed timing one moved input path misses setup by 23.7 ps. Release 1.0 is not made.
+The top of record is the top built by the flow of 96cd579 (twelve threads, RTL cfffc1c, with the
+sample reset register) on the partition of 48fef40, with M6 straps every 2.7 um over the
+partitions, its tree aimed at the partition registers' mean clock arrival, and a repair stage on
+the routed wires that repairs hold, slew and capacitance, routes only the changed nets again and
+swaps threshold voltage once more (`top-fix`). It routed clean, and its `signoff run` ended SIGNOFF
+FAIL with 23 checks passed (LVS, routing, equivalence, gate-level, bench, coverage, mutants, power
+271.1 mW among them) and record failed, as the figures moved (rewritten with `--record`). Open:
+setup -237.6 ps at SS (249 endpoints; -337.3 ps on the top of 5b19459), hold -33.7 ps at FF at four
+registers of reader 0, whose leaf clock net the repair stage routed again after its legalization
+moved one of them, port register skew 92.5 ps, clock slew 159.7 ps at `ready_east`, 144 slew pins,
+IR drop 2.95% VDD and 3.59% VSS at the fifo's register files, and the partition's own OPEN with its
+6 DRC markers; the top's own wiring has none. The floorplan-revision ECO on this top (eco/, at
+96cd579) routed clean with 1,014 cells added, resized or moved (limit 1,500, no clock or partition
+cell), and every path that it moves meets setup and hold on its routed wires. Its `signoff run`
+ended SIGNOFF FAIL with 24 checks passed (frozen among them) on the base's misses, and record
+failed as the figures moved. Release 1.0 is not made.
 
 **RTL freeze** is declared at 446da42. Later RTL changes need a reason from a report, a review or
 a failing test, named in their commit. Two such changes stand. The request queue proof
@@ -50,7 +49,7 @@ top's is that of cfffc1c. Each figure below names the commit of the run that mad
 
 ![Routed top level, cell density](runs/sbuf_final.png)
 
-The picture is the routed top of the build of 5b19459 on the partition of 48fef40 (`make
+The picture is the routed top of the build of 96cd579 on the partition of 48fef40 (`make
 top-final-picture`, cell density, reduced to 32 colours): four partitions around the spine, the
 readers' lanes dense in the spine's middle, and the port columns at the west and east edges. The
 placements of 8b52655 are `runs/sbuf_place.png` and `runs/sbuf_bank_place.png`; the routed
@@ -74,7 +73,7 @@ views and is an estimate.
 | mutants caught, whole block | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors 18, 28 and 102); 25 of 30, 14 of 20 with the slots | top sign-off (0690afe) and make mutants (11b5a1b); with the slots top sign-off (a4d0782) |
 | mutants caught, partition's own draw | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; 25 of 30 before the latency cases of 9f6c4c1; 20 of 30, 13 of 20 with the slots | signoff --only lock,design,bench,mutants (9f6c4c1, and 3793218 before), and the full partition sign-off (0690afe) passes its mutants check with the same survivors 21 and 28; with the slots partition sign-off (8b52655) |
 | no control output unknown after any reset | none | none of 4,619 samples | make four-state (9402634, 11b5a1b and 14d26c6) |
-| scan shift through every chain | all chains | partition 4 of 4 (4,027 flops, longest 1,007); top 22 of 22 (20,679 flops, longest 1,007, 2,030 cycles) on the top of 5b19459 and on that of 2ffe7bc; the revision 22 of 22 on both tops | make scan-shift-bank (48fef40, 703ee91), make scan-shift-top (5b19459, partition of 48fef40); make scan-shift-top and make scan-shift-eco on the top of 2ffe7bc (partition of 703ee91); both at 0690afe |
+| scan shift through every chain | all chains | partition 4 of 4 (4,027 flops, longest 1,007); top 22 of 22 (20,680 flops with the sample reset register, longest 1,007, 2,030 cycles) on the top of 96cd579, and 20,679 on the tops of 5b19459 and 2ffe7bc; the revision 22 of 22 on all three tops | make scan-shift (96cd579, partition rebuilt at 1d3d593) and make scan-shift-eco (96cd579); make scan-shift-bank (48fef40, 703ee91), make scan-shift-top (5b19459); make scan-shift-top and make scan-shift-eco on the top of 2ffe7bc; both at 0690afe |
 | partition size, synthesized and placed | about 21,000 cells | 17,957 and 20,772 at `RETURN_DEPTH` 6 (placed with 2,186 taps) | make bank-place (8b52655) |
 | top's own cells, synthesized and placed | about 16,000 (placed about 23,000) | 33,594 synthesized; 52,456 placed with the partitions, fakeregfiles and taps | top sign-off size check and make top-place (0690afe) |
 | partition outline | at most 28,700 um2 | 255.96 x 111.78 um (28,611 um2), 51.1% placed | partition sign-off (8b52655) |
@@ -89,16 +88,16 @@ views and is an estimate.
 | partition power | -- | 55.9 mW (every build since 0690afe) | partition sign-off (48fef40, 703ee91 and 0690afe, RTL c4d001c) |
 | partition setup slack after placement, SS, func | no worse than -44 ps | -18.5 ps (22 endpoints, all on the pop) | make bank-place-func (8b52655) |
 | top setup slack after placement, SS, func | no worse than -44 ps | +0.1 ps, no failing endpoint | make top-place-func (8b52655) |
-| top global route | no overflow | 0 on the partition of 48fef40 (setup -100.8 ps, hold -74.2 ps on the routed estimate); 0 on that of 703ee91 (setup -124.9 ps, hold -2.2 ps); 0 after 11 extra rounds on that of 0690afe (setup -90.2 ps, hold -23.7 ps) | make top-grt (7c31b4f, 2ffe7bc, 0690afe) |
-| top detailed route | no violation | 0 on the partition of 48fef40, and 0 after the routed repair stage routed 1,122 nets again; 0 on the partitions of 703ee91 and 0690afe | make top-route (7c31b4f), make top-fix (5b19459); make top-route (2ffe7bc, 0690afe) |
-| top setup and hold, signed off, SS/FF, func | 0 ps | setup -337.3 ps (328 endpoints, 15.62 ns in all), hold +5.2 ps (met at every corner) on the partition of 48fef40, where the routed top read -50.3 ps and -92.6 ps before the routed repair stage; -66.5 ps and -27.8 ps on that of 703ee91; -41.8 ps and -25.8 ps on that of 0690afe | top sign-off (5b19459, 2ffe7bc, 0690afe) |
-| top clock slew at TT, port register skew at SS | 60 ps, 44 ps | 128.7 ps (41 pins, worst ready_east), 82.1 ps (146 of 1,258 port registers, worst the host bus second stage, early) on the partition of 48fef40; 145.6 ps and 91.3 ps on that of 703ee91; 166.2 ps and 100.2 ps at 0690afe | top sign-off (5b19459, 2ffe7bc, 0690afe) |
-| top LVS | clean | clean | top sign-off (5b19459, 2ffe7bc, 0690afe) |
-| top IR drop | 2.5% | 2.95% VDD, 3.59% VSS at the fifo's register files at the west edge, with M6 over the partitions every 2.7 um and the top's M5 every 5.4 um; 7.38% and 7.37% at u_bank3 on the earlier grid (7.38% and 7.36% at 0690afe) | top sign-off (5b19459, 2ffe7bc, 0690afe) |
-| top DRC (layout deck) | clean | 6 markers (two M4.AUX.3, four M4.S.1), inside a partition: the partition of 48fef40's own six at its second pin channel's mouth; 27 with the partition of 703ee91; ten at 0690afe | top sign-off (5b19459, 2ffe7bc, 0690afe) |
-| flat skew and timing across both levels | 100 ps skew, 0 ps slack | skew 226.8 ps at SS (194.6 at TT, 175.7 at FF); setup -337.3 ps at SS, hold -22.8 ps at FF (96 endpoints; the 50 that the report lists all inside the partitions); clock slew over 60 ps at 316 pins at SS, worst 251.3 ps at u_bank0's u_ram0 macro clock buffer input; Vt mix passes (SLVT 13.0% at the top, 9.5% in each partition); partition floorplan check passes (on the top of 5b19459 and the partition of 48fef40); on the top of 2ffe7bc skew 248.1 ps, setup -152.1 ps, hold -61.9 ps, 272 clock pins over; at 0690afe skew 214.3 ps, setup -304.8 ps, hold -28.9 ps | make checks (5b19459; 2ffe7bc; 0690afe) |
-| revision ECO, cells added, resized or moved | at most 1,500, no clock or partition cell | 974 (281 added, 803 repeaters removed) on the top of 5b19459; 985 on the top of 2ffe7bc; frozen passes (`--only frozen`, with the clone split buffer named for this base) | make eco-count (f46719e; 3f46f98) and revision sign-off (f46719e) |
-| revision setup and hold, signed off, SS/FF | 0 ps | setup -336.9 ps (the base's misses), hold +5.3 ps on the top of 5b19459; moved paths: outputs +332.5 ps, host_out_ready into ready_east -23.7 ps; -66.4 ps and -28.4 ps on the top of 2ffe7bc | revision sign-off (f46719e; 3f46f98 on 2ffe7bc) |
+| top global route | no overflow | 0 on the partition of 48fef40 (setup -115.2 ps, hold -51.5 ps on the routed estimate; -100.8 ps and -74.2 ps at 7c31b4f); 0 on that of 703ee91 (setup -124.9 ps, hold -2.2 ps); 0 after 11 extra rounds on that of 0690afe (setup -90.2 ps, hold -23.7 ps) | make top-grt (1d3d593, RTL cfffc1c; 7c31b4f, 2ffe7bc, 0690afe) |
+| top detailed route | no violation | 1 after the route stage, and 0 after the routed repair stage routed 1,289 nets again, on the partition of 48fef40 (0 and 0 after 1,122 nets at 5b19459); 0 on the partitions of 703ee91 and 0690afe | make top-route (1d3d593), make top-fix (96cd579, 5b19459); make top-route (2ffe7bc, 0690afe) |
+| top setup and hold, signed off, SS/FF, func | 0 ps | setup -237.6 ps (249 endpoints, 15.61 ns in all), hold -33.7 ps (4 endpoints at reader 0's select[7] registers) on the partition of 48fef40, where the routed top read -54.6 ps and -40.8 ps before the routed repair stage; -337.3 ps and +5.2 ps on the top of 5b19459; -66.5 ps and -27.8 ps on the partition of 703ee91; -41.8 ps and -25.8 ps on that of 0690afe | top sign-off (96cd579; 5b19459, 2ffe7bc, 0690afe) |
+| top clock slew at TT, port register skew at SS | 60 ps, 44 ps | 159.7 ps (26 pins, worst ready_east), 92.5 ps (465 of 1,258 port registers, worst the host bus second stage, early) on the partition of 48fef40; 128.7 ps and 82.1 ps on the top of 5b19459; 145.6 ps and 91.3 ps on that of 703ee91; 166.2 ps and 100.2 ps at 0690afe | top sign-off (96cd579; 5b19459, 2ffe7bc, 0690afe) |
+| top LVS | clean | clean | top sign-off (96cd579; 5b19459, 2ffe7bc, 0690afe) |
+| top IR drop | 2.5% | 2.95% VDD, 3.59% VSS at the fifo's register files at the west edge, with M6 over the partitions every 2.7 um and the top's M5 every 5.4 um; 7.38% and 7.37% at u_bank3 on the earlier grid (7.38% and 7.36% at 0690afe) | top sign-off (96cd579 and 5b19459; 2ffe7bc, 0690afe) |
+| top DRC (layout deck) | clean | 6 markers (two M4.AUX.3, four M4.S.1), inside a partition: the partition of 48fef40's own six at its second pin channel's mouth; 27 with the partition of 703ee91; ten at 0690afe | top sign-off (96cd579 and 5b19459; 2ffe7bc, 0690afe) |
+| flat skew and timing across both levels | 100 ps skew, 0 ps slack | skew 224.2 ps at SS (181.0 at TT, 157.3 at FF); setup -237.6 ps at SS, hold -33.7 ps at FF (218 endpoints, the top's four and the partitions' own); clock slew over 60 ps at 314 pins at SS, worst 251.3 ps at u_bank2's u_ram0 macro clock buffer input; Vt mix passes (SLVT 12.1% at the top, 9.5% in each partition); partition floorplan check passes (on the top of 96cd579 and the partition of 48fef40); on the top of 5b19459 skew 226.8 ps, setup -337.3 ps, hold -22.8 ps, 316 clock pins over; on the top of 2ffe7bc skew 248.1 ps, setup -152.1 ps, hold -61.9 ps, 272 clock pins over | make checks (96cd579; 5b19459; 2ffe7bc) |
+| revision ECO, cells added, resized or moved | at most 1,500, no clock or partition cell | 1,014 (317 added, 804 repeaters and hold buffers removed) on the top of 96cd579; 974 on the top of 5b19459; 985 on the top of 2ffe7bc; frozen passes | make eco-count and revision sign-off (96cd579; f46719e; 3f46f98) |
+| revision setup and hold, signed off, SS/FF | 0 ps | setup -237.0 ps and hold -33.7 ps, the base's misses, on the top of 96cd579; moved paths: outputs +229.9 ps, host_out_ready into ready_east +3.1 ps, hold +15.5 ps and better; -336.9 ps and +5.3 ps on the top of 5b19459, where ready_east missed by 23.7 ps; -66.4 ps and -28.4 ps on the top of 2ffe7bc | revision sign-off (96cd579; f46719e; 3f46f98 on 2ffe7bc) |
 | protocol models | no error, bound held | no error, bound reached exactly | make model (4c72f62) |
 
 ## What is closed and what is open
@@ -144,28 +143,28 @@ Closed:
   read 100 ps better at 703ee91, and the router leaves 26 violations instead of 195 (48fef40).
 - Every partition scan output has a port buffer of its own, and the stitch checks it (48fef40;
   sign-off's port buffer item passes).
-- Top hold at sign-off: a stage on the routed top (`top-fix`, 5b19459) repairs hold, slew and
-  capacitance on the top's own extraction and routes only the changed nets again; every hold
-  item of the top's sign-off passes (+5.2 ps at FF, -27.8 ps before). The flat hold miss that
-  remains (-22.8 ps at FF) lies inside the partitions.
+- The sample reset reaches the packer and the FIFO write half through a register on smp_clk
+  (cfffc1c), `make reset-split` checks it in CI, and both the top and the revision were laid out
+  and signed off again on that RTL (96cd579).
 - Top supply drop at the partitions: with M6 straps every 2.7 um over the partitions and the
   top's M5 every 5.4 um (2ad6d41) the partitions no longer hold the worst drop (7.38% before);
   the worst is now 2.95% VDD and 3.59% VSS at the fifo's register files (open).
 
 Open (signoff/pending gives each row's figure and cause):
-- Top (5b19459, on the partition of 48fef40): setup -337.3 ps at SS (328 endpoints), worst
-  reader 0's `select[7].high[3]` to its port data, whose output net the routed repair stage routed
-  again from 21.6 to 76.7 um when it sized up a scan flop on it; 43 of the 1,122 nets that stage
-  routed again came out more than 5 fF heavier on guides that wind through M2 and M3 in the
-  readers' dense middle of the spine (runs/closure.rst, "Top on the partition of 48fef40"). The
-  routed top read setup -50.3 ps and hold -92.6 ps before that stage, and sign-off now passes hold
-  at every corner (+5.2 ps at FF). Also open: port register skew 82.1 ps (the host bus second
-  stage early), clock slew 128.7 ps at `ready_east`, 87 slew pins and 3 capacitance pins (the
-  rerouted nets), IR drop 2.95% VDD and 3.59% VSS at the fifo's register files (the partitions
-  no longer hold the worst drop with M6 over them every 2.7 um), the partition's own FAIL, and its
-  6 DRC markers; LVS and routing are clean and the top's own wiring has no marker. The top of
-  2ffe7bc on the partition of 703ee91 read setup -66.5 ps, hold -27.8 ps, port register skew
-  91.3 ps, clock slew 145.6 ps, 260 slew pins, IR 7.38% at the partitions and 27 DRC markers.
+- Top (96cd579, RTL cfffc1c, on the partition of 48fef40): setup -237.6 ps at SS (249 endpoints),
+  worst reader 1's `select[2].high[2]` to its port `spare_data[4]` through a slew repair buffer
+  that the routed repair stage added, whose new net carries 63.7 fF. Hold -33.7 ps at FF at four
+  registers of reader 0 (`select[7]`): the stage's hold repair had met them, but its legalization
+  then moved `select[7].low[1]` one row, and the leaf clock net routed again gives their clock
+  pins 146.5 ps of slew and 48.1 ps of wire delay (runs/closure.rst, "Top with the sample reset
+  register"). The top of 5b19459 passed hold at every corner (+5.2 ps) and read setup -337.3 ps.
+  Also open: port register skew 92.5 ps (the host bus second stage early), clock slew 159.7 ps at
+  `ready_east`, 144 slew pins (worst 884.2 ps), IR drop 2.95% VDD and 3.59% VSS at the fifo's
+  register files (the partitions no longer hold the worst drop with M6 over them every 2.7 um),
+  the partition's own OPEN, and its 6 DRC markers; LVS and routing are clean, no pin is over
+  capacitance, and the top's own wiring has no marker. The top of 2ffe7bc on the partition of
+  703ee91 read setup -66.5 ps, hold -27.8 ps, port register skew 91.3 ps, clock slew 145.6 ps, 260
+  slew pins, IR 7.38% at the partitions and 27 DRC markers.
 - Partition (48fef40, RTL c4d001c): setup -92.8 ps at SS (write_address[0] to u_ram7's address,
   whose clock arrives 127 ps before the launching register's against the 80 ps that the tree stage
   sets), hold -23.5 ps at FF (24 endpoints into the macros' write data and scan hops), 96 slew
@@ -175,21 +174,34 @@ Open (signoff/pending gives each row's figure and cause):
   hold or slew after the tree stage, since a repair with new cells needs a reroute, and the
   partial reroute tried was stopped in its first pass. The scaled estimates took the route's loss
   against the global route from 100 ps to 41 ps (runs/closure.rst, "Wire estimates scaled to the
-  extraction"). The partition of 703ee91, on which the top of record stands, reads setup
+  extraction"). The partition of 703ee91 reads setup
   -154.3 ps, hold -27.4 ps, 199 slew pins, two scan outputs without a port buffer, 195 router
   violations, 28 DRC markers and 27 LVS shorts, and passes IR.
-- Flat, on the top of 5b19459 and the partition of 48fef40 (`make checks`): core_clk skew 226.8 ps
-  at SS against 100 ps (the top's registers 580.2 to 793.9 ps, the partitions' pins 284.5 to
-  331.4 ps with 282.6 to 356.9 ps of own insertion), setup -337.3 ps at SS, hold -22.8 ps at FF
-  (96 endpoints; the 50 listed all inside the partitions), 316 clock pins over 60 ps at SS, worst
-  251.3 ps at the input of each partition's `u_ram0` macro clock buffer (224 of the 316 pins are
-  inside the partitions), where the partition's own sign-off read its clock slew at 24.4 ps at TT;
-  the two readings have not been reconciled. Vt mix and the floorplan check pass. On the top of 2ffe7bc: skew
-  248.1 ps, setup -152.1 ps, hold -61.9 ps, 272 clock pins over 60 ps.
+- Flat, on the top of 96cd579 and the partition of 48fef40 (`make checks`): core_clk skew 224.2 ps
+  at SS against 100 ps (the top's registers 614.3 to 793.9 ps, the partitions' pins 287.1 to 340.0
+  ps with 282.6 to 357.1 ps of own insertion), setup -237.6 ps at SS, hold -33.7 ps at FF (218
+  endpoints, the top's four and the partitions' own), 314 clock pins over 60 ps at SS, worst 251.3
+  ps at the input of each partition's `u_ram0` macro clock buffer (224 of the 314 pins are inside
+  the partitions), where the partition's own sign-off read its clock slew at 24.4 ps at TT; the
+  two readings have not been reconciled. Vt mix and the floorplan check pass. On the top of
+  5b19459: skew 226.8 ps, setup -337.3 ps, hold -22.8 ps, 316 clock pins over 60 ps; on the top of
+  2ffe7bc: skew 248.1 ps, setup -152.1 ps, hold -61.9 ps, 272 clock pins over 60 ps.
 - The top's own cells are twice the estimate (33,594 synthesized against about 16,000), mostly the
   readers' copies of the broadcast and table word that closed their timing. The specification
   restates the size per unit (Physical targets, Layers, power and size): 105,390 synthesized and
   130,321 final cells over both levels against about 100,000 planned.
+- The floorplan-revision ECO on the top of 96cd579 (`make eco-finish eco-count`, twelve threads):
+  routed clean; 1,014 cells added, resized or moved (317 added) against 1,500, 804 repeaters and
+  hold buffers removed, no clock or macro cell changed. The four hold buffers that the base's
+  repair stage put on `host_out_ready` for the base's 355 ps budget are taken off with the
+  repeaters (004ffa9), and every moved path meets setup and hold on its routed wires (into
+  `ready_east` +3.1 ps at SS, outputs +229.9 ps, hold +15.5 ps and better at FF; runs/eco.rst).
+  Its `signoff run` (`make signoff-eco`) ended SIGNOFF FAIL with 24 checks passed, frozen among
+  them with the clone gate's split buffer named `clock_split_6` for this base: setup -237.0 ps and
+  hold -33.7 ps (the base's misses), port register skew 93.4 ps, clock slew 152.9 ps at TT at the
+  base's moved register `select[7].low[1]`, the base's 144 slew pins, IR and 6 DRC markers inside
+  a partition, and the partition's own OPEN; record failed as the figures moved (rewritten with
+  `--record`).
 - The floorplan-revision ECO on the top of 5b19459 (`make eco-finish`, f46719e, twelve threads):
   routed clean; `make eco-count` 974 cells added, resized or moved (281 added) against 1,500, 803
   repeaters removed, no clock or macro cell changed. Moved paths on its routed wires: outputs

@@ -261,3 +261,24 @@ and smp_clk 170.4, 130.1 and 108.6 ps (estimates, on the typical-only macro
 views). The timer again found SPEF entries of the cloned gate 5 of the host
 bus second stage that it could not match (60 warnings in the log), the
 weakness listed above.
+
+Sets of the top and revision of 96cd579
+---------------------------------------
+
+``make handoff`` at 3404ad4 (7 min 41 s on five cores, every flow stage
+"inputs unchanged") built the four sets on the top built by the flow of
+96cd579 (RTL cfffc1c), its revision and the partition of 48fef40 built again
+at 1d3d593. Each set passed its check. The models give, at SS, TT and FF
+(estimates, on the typical-only macro views):
+
+==============  ====================  ====================  ====================
+set             core_clk tree path    apb_clk tree path     smp_clk tree path
+==============  ====================  ====================  ====================
+partition       359.6, 277.0, 229.4   --                    --
+top             779.9, 608.9, 519.5   219.6, 185.6, 167.1   164.7, 122.7, 100.4
+revision        779.7, 608.6, 519.3   219.6, 185.6, 167.1   164.7, 122.7, 100.4
+==============  ====================  ====================  ====================
+
+The mean clock-to-output delay is 1,104.9 ps at SS in the top's model and
+1,062.3 ps in the revision's. The timer again could not match SPEF entries of
+the cloned gate 5 of the host bus second stage, the weakness listed above.

@@ -255,14 +255,14 @@ Open (signoff/pending gives each row's figure and cause):
   least 355 ps, host bus outputs at least 400 ps), which the revised 425, 445 and 400 ps meet; the
   revised budgets act through constraints/sbuf_eco.sdc, by which the slack check and the own flat
   timing were timed.
-- Hand-off views: `make handoff-top` on the top of 5b19459 built its set and passed its check
-  (core_clk `max_clock_tree_path` 781.7 ps at SS). `make handoff-top` and `handoff-eco` on the top of 2ffe7bc and `make handoff-bank`
-  on the partitions of 703ee91 and 48fef40 built their sets, and each passed its check (core_clk
-  `max_clock_tree_path` 774.8 ps at the top, 774.5 ps in the revision, 358.7 and 359.6 ps in the
-  partitions at SS; runs/handoff.rst); the views of the top miss the wires of one cloned clock gate
-  whose name SPEF reads as a hierarchy. Release 1.0 is not made, since no level is signed off and
-  `make signoff` has not run whole from a clean checkout (its steps, one after the other, would take
-  about seven hours at the times of these builds).
+- Hand-off views: `make handoff` on the top of 96cd579, its revision and the partition of 48fef40
+  built all four sets, and each passed its check (core_clk `max_clock_tree_path` 779.9 ps at the
+  top, 779.7 ps in the revision and 359.6 ps in the partition at SS; runs/handoff.rst). The sets
+  of the tops of 5b19459 and 2ffe7bc and of the partition of 703ee91 passed before. The views of
+  the top miss the wires of one cloned clock gate whose name SPEF reads as a hierarchy. Release
+  1.0 is not made, since no level is signed off and `make signoff` has not run whole from a clean
+  checkout (its steps ran one after the other at 96cd579: top routed repair to GDS 1 h 52 min, ECO
+  about 1 h, each top-level sign-off about 65 minutes).
 
 ## Use
 

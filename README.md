@@ -261,8 +261,9 @@ Open (signoff/pending gives each row's figure and cause):
   of the tops of 5b19459 and 2ffe7bc and of the partition of 703ee91 passed before. The views of
   the top miss the wires of one cloned clock gate whose name SPEF reads as a hierarchy. Release
   1.0 is not made, since no level is signed off and `make signoff` has not run whole from a clean
-  checkout (its steps ran one after the other at 96cd579: top routed repair to GDS 1 h 52 min, ECO
-  about 1 h, each top-level sign-off about 65 minutes).
+  checkout (its steps ran one after the other at 96cd579: the top's routed repair stage to GDS in
+  1 h 52 min, the ECO to GDS in 34 minutes, the top's sign-off in 64 minutes and the revision's in
+  42).
 
 ## Use
 

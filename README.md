@@ -145,7 +145,8 @@ Closed:
   sign-off's port buffer item passes).
 - The sample reset reaches the packer and the FIFO write half through a register on smp_clk
   (cfffc1c), `make reset-split` checks it in CI, and both the top and the revision were laid out
-  and signed off again on that RTL (96cd579).
+  again on that RTL and judged by `signoff run`, which fails on the misses listed under Open
+  (96cd579).
 - Top supply drop at the partitions: with M6 straps every 2.7 um over the partitions and the
   top's M5 every 5.4 um (2ad6d41) the partitions no longer hold the worst drop (7.38% before);
   the worst is now 2.95% VDD and 3.59% VSS at the fifo's register files (open).

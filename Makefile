@@ -79,6 +79,40 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed"
 
+# METAL SPACING AT EVERY EDGE
+# The least M1 to M3 gap on the whole layout of each level, short edges
+# included, which the sign-off deck leaves out (scripts/checks/metal_space.py).
+# metal-space-cases shows that the check fails on a gap beside a via pad's
+# short side and passes on the same pad at the least gap.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: metal-space metal-space-bank metal-space-top metal-space-eco metal-space-cases
+
+metal-space: metal-space-bank metal-space-top metal-space-eco
+
+metal-space-bank: bank-finish
+	$(PYTHON) scripts/checks/metal_space.py build/metal_space/sbuf_bank $(BANK)/final.gds
+
+metal-space-top: top-finish
+	$(PYTHON) scripts/checks/metal_space.py build/metal_space/sbuf $(TOP)/final.gds
+
+metal-space-eco: eco-finish
+	$(PYTHON) scripts/checks/metal_space.py build/metal_space/sbuf_eco $(ECO)/final.gds
+
+metal-space-cases:
+	@rm -rf build/metal_space/cases && mkdir -p build/metal_space/cases && \
+	for case in pad_gap pad_clear; do \
+	  $(PYTHON) scripts/checks/metal_space_case.py tests/cases/metal_space_$$case.txt \
+	    build/metal_space/cases/$$case.gds || exit 1; \
+	done; \
+	$(PYTHON) scripts/checks/metal_space.py build/metal_space/cases build/metal_space/cases/pad_gap.gds \
+	  > build/metal_space/cases/pad_gap.log; rc=$$?; cat build/metal_space/cases/pad_gap.log; \
+	if [ $$rc -ne 1 ] || ! grep -q '^metal_space_pad_gap M3.S.1 least gap 18 nm: 1 markers' build/metal_space/cases/pad_gap.log; then \
+	  echo "metal-space-cases: the gap case did not fail with its one M3.S.1 marker"; exit 1; \
+	fi; \
+	$(PYTHON) scripts/checks/metal_space.py build/metal_space/cases build/metal_space/cases/pad_clear.gds || \
+	  { echo "metal-space-cases: the clear case failed"; exit 1; }; \
+	echo "metal-space-cases passed"
+
 # SCAN SHIFT
 # On the final netlists, since the tree stage groups each chain by clock leaf.
 # The chain lengths come from the stitch reports and do not change. The top's
@@ -111,7 +145,7 @@ signoff-top: top-finish
 
 signoff:
 	@failed=""; \
-	for step in signoff-bank signoff-top checks scan-shift four-state signoff-eco; do \
+	for step in signoff-bank signoff-top checks metal-space scan-shift four-state signoff-eco; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

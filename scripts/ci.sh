@@ -48,6 +48,8 @@ wait $proof_job
 count $?
 step bench_rules make --no-print-directory bench-rules
 count $?
+step metal_space_cases make --no-print-directory metal-space-cases
+count $?
 step reset_split make --no-print-directory reset-split JOBS=4
 count $?
 step latency_retire make --no-print-directory latency-retire JOBS=4

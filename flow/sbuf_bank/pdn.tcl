@@ -12,7 +12,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.18 -pitch 10.8 -offset 2.7
+# SUPPLY METAL ON THE ROUTING TRACKS
+# Every supply shape on M3 and M4 covers whole routing tracks (M3 tracks at
+# 9 + 36n nm, M4 tracks at 12 + 48n nm), so that the next track keeps the
+# least gap beside it: 18 nm on M3, 24 nm on M4. Each M3 stripe is three tracks
+# wide (0.09 um) and the pair's spacing (0.162 um) and offset (2.709 um) keep
+# both stripes on the tracks. The stacks from the rails up to the M5 straps get
+# their M3 and M4 pads put on the tracks (-ongrid below), since the straps'
+# centres lie between M3 tracks. With the pads off the tracks, a signal wire on
+# the next M3 track could run 15 nm or 3 nm beside a pad's short side edge, and
+# the router left nine such gaps at the second pin channel's mouth
+# (runs/closure.rst, "M3 gaps at the supply stacks").
+add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.162 -pitch 10.8 -offset 2.709
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 
 # STRAPS AT THE CHANNEL ROW ENDS
@@ -55,7 +66,7 @@ foreach inst [$block getInsts] {
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3 M4}
 
 # MACRO GRID
 # The M5 straps pass over the macros and drop onto their M4 supply bars.

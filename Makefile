@@ -113,6 +113,16 @@ metal-space-cases:
 	  { echo "metal-space-cases: the clear case failed"; exit 1; }; \
 	echo "metal-space-cases passed"
 
+# SUPPLY SHAPES AGAINST THE ROUTING TRACKS
+# Track pieces on M3 and M4 that come within the least gap of a supply shape
+# of the partition's grid without overlapping it (a count, not a check).
+.PHONY: supply-tracks-bank
+supply-tracks-bank: bank-pdn
+	mkdir -p build/supply_tracks && \
+	env ODB=$(BANK)/pdn.odb OUT=build/supply_tracks/sbuf_bank.txt \
+	  openroad -no_init -exit scripts/supply_tracks/dump.tcl && \
+	$(PYTHON) scripts/supply_tracks/count.py build/supply_tracks/sbuf_bank.txt
+
 # SCAN SHIFT
 # On the final netlists, since the tree stage groups each chain by clock leaf.
 # The chain lengths come from the stitch reports and do not change. The top's

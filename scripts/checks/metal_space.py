@@ -7,8 +7,9 @@ misses a gap at the side of a via pad or at a line end, and the sign-off run
 reads only some windows of a die this large ('signoff help decks', ASAP7).
 This check measures every pair of facing edges of each layer, short edges
 included, on the whole layout: drawing and pin shapes are merged, edges are
-measured by projection (corner-to-corner gaps are rule M3.S.6 and are not
-measured here), and every marker is written out.
+measured by projection, and every marker is written out. Not measured here:
+corner-to-corner gaps (M3.S.6), and the larger gaps that the deck's M1.S.2 to
+M3.S.5 set where short edges meet.
 
     python3 metal_space.py OUT_DIR GDS [GDS ...]
 

@@ -136,6 +136,12 @@ sbuf_bank  48fef40    global route        -92.6        -17,859.6      -24.0   0 
 sbuf_bank  48fef40    detailed route      -133.9       -22,074.1      -23.5   --         26   --
 sbuf_bank  48fef40    routed repair       -92.8        -2,708.8       -23.5   --         26   14,526
 sbuf_bank  48fef40    sign-off (SS)       -92.8        -2,214         -23.5   --         26   --
+sbuf_bank  992fc21    global placement    -57.2        -727.8         --      --         --   14,208
+sbuf_bank  992fc21    clock tree          -25.3        -427.1         +10.0   --         --   14,526
+sbuf_bank  992fc21    global route        -86.8        -22,126.4      -39.4   0          --   14,526
+sbuf_bank  992fc21    detailed route      -96.9        -23,026.0      -40.1   --         8    --
+sbuf_bank  992fc21    routed repair       -77.3        -4,085.0       -40.1   --         8    14,526
+sbuf_bank  992fc21    sign-off (SS)       -77.3        -2,815         -40.1   --         8    --
 sbuf       2ffe7bc    sign-off (SS)       -66.5        -2,029         -27.8   --         0    --
 sbuf_eco   2ffe7bc    detailed route      -66.4        --             -25.4   --         0    --
 sbuf_eco   2ffe7bc    sign-off (SS)       -66.4        -2,015         -28.4   --         0    --
@@ -256,3 +262,9 @@ ran on twelve threads, up to the routed repair at 1d3d593 and from the routed
 hold repair on at 96cd579, whose flow inputs are the same. The routed hold
 repair row is timed after the second threshold voltage swap of 4c65985, on
 the rerouted wires (runs/closure.rst, "Top with the sample reset register").
+
+The partition's rows of 992fc21 are the partition built again from its power
+grid with every supply shape on M3 and M4 on the routing tracks, eight
+threads, the other stages' inputs those of 48fef40; its placement and tree
+rows equal those of 48fef40 (runs/closure.rst, "M3 gaps at the supply
+stacks").

@@ -9,16 +9,20 @@ exactly two core cycles. The block is built in ASAP7 with the ORFS platform's fa
 
 The design is **not signed off**. Both levels have been taken to GDS and judged by `signoff run`
 (runs/closure.rst); every figure below names its run's commit. runs/signoff.csv holds the last
-recorded sign-off figures of each level, the partition of 48fef40 and the top and revision of
-96cd579.
+recorded sign-off figures of each level, the partition of 48fef40 (whose record check the
+partition of 992fc21 passes) and the top and revision of 96cd579.
 
-The partition of record is `sbuf_bank` built by the flow of 48fef40 (RTL c4d001c, eight threads):
-its wire estimates are scaled to its own extraction (flow/scripts/rc.tcl) and every scan output has
-a port buffer of its own. It was built again at 1d3d593 with the same figures, and that build's
-`signoff run` ended SIGNOFF OPEN with 23 checks passed (clocks, coverage, mutants, equivalence,
-gate-level, bench, record, power 55.9 mW among them). Open: setup -92.8 ps at SS (126 endpoints),
-hold -23.5 ps at FF (24 endpoints), 96 slew pins, 26 router violations at the second pin channel's
-mouth with 6 DRC markers and 7 LVS shorts, and IR (0.583% against 0.5%, at the tree's root buffer).
+The partition of record is `sbuf_bank` built by the flow of 992fc21 (RTL c4d001c, eight threads):
+its wire estimates are scaled to its own extraction (flow/scripts/rc.tcl), every scan output has
+a port buffer of its own, and every supply shape on M3 and M4 covers whole routing tracks, so
+that no track runs closer than the least gap beside one. Its `signoff run` ended SIGNOFF OPEN
+with 24 checks passed (drc, clocks, coverage, mutants, equivalence, gate-level, bench, record,
+power 55.9 mW among them). Open: setup -77.3 ps at SS (109 endpoints), hold -40.1 ps at FF
+(66 endpoints), 103 slew pins, 8 router violations at the second pin channel's mouth and the
+macros' lower pin corners with 4 LVS shorts, and IR (0.553% against 0.5%, at the tree's root
+buffer). The own whole-layout spacing check (`make metal-space-bank`) finds no M1 to M3 gap
+under 18 nm; on the partition built by the flow of 48fef40 it found nine M3 gaps of 15 and 3 nm
+beside the supply stacks' pads, which the sign-off drc check does not see (see Open).
 
 The top of record is the top built by the flow of 96cd579 (twelve threads, RTL cfffc1c, with the
 sample reset register) on the partition of 48fef40, with M6 straps every 2.7 um over the
@@ -31,7 +35,10 @@ setup -237.6 ps at SS (249 endpoints; -337.3 ps on the top of 5b19459), hold -33
 registers of reader 0, whose leaf clock net the repair stage routed again after its legalization
 moved one of them, port register skew 92.5 ps, clock slew 159.7 ps at `ready_east`, 144 slew pins,
 IR drop 2.95% VDD and 3.59% VSS at the fifo's register files, and the partition's own OPEN with its
-6 DRC markers; the top's own wiring has none. The floorplan-revision ECO on this top (eco/, at
+6 DRC markers; the top's own wiring has none. The top was not built again on the partition of
+992fc21: its GDS holds four copies of the partition of 48fef40, each with the nine M3 gaps that
+`make metal-space-bank` found there (the top's GDS itself was not measured; it was not built on
+this machine). The floorplan-revision ECO on this top (eco/, at
 96cd579) routed clean with 1,014 cells added, resized or moved (limit 1,500, no clock or partition
 cell), and every path that it moves meets setup and hold on its routed wires. Its `signoff run`
 ended SIGNOFF FAIL with 24 checks passed (frozen among them) on the base's misses, and record
@@ -53,7 +60,7 @@ The picture is the routed top of the build of 96cd579 on the partition of 48fef4
 top-final-picture`, cell density, reduced to 32 colours): four partitions around the spine, the
 readers' lanes dense in the spine's middle, and the port columns at the west and east edges. The
 placements of 8b52655 are `runs/sbuf_place.png` and `runs/sbuf_bank_place.png`; the routed
-partition of 48fef40 is `runs/sbuf_bank_final.png` (`make bank-final-picture`, cell density,
+partition of 992fc21 is `runs/sbuf_bank_final.png` (`make bank-final-picture`, cell density,
 reduced to 32 colours), the split buffers' rows under the four channels' mouths.
 
 ## Targets and results
@@ -73,19 +80,20 @@ views and is an estimate.
 | mutants caught, whole block | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors 18, 28 and 102); 25 of 30, 14 of 20 with the slots | top sign-off (0690afe) and make mutants (11b5a1b); with the slots top sign-off (a4d0782) |
 | mutants caught, partition's own draw | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; 25 of 30 before the latency cases of 9f6c4c1; 20 of 30, 13 of 20 with the slots | signoff --only lock,design,bench,mutants (9f6c4c1, and 3793218 before), and the full partition sign-off (0690afe) passes its mutants check with the same survivors 21 and 28; with the slots partition sign-off (8b52655) |
 | no control output unknown after any reset | none | none of 4,619 samples | make four-state (9402634, 11b5a1b and 14d26c6) |
-| scan shift through every chain | all chains | partition 4 of 4 (4,027 flops, longest 1,007); top 22 of 22 (20,680 flops with the sample reset register, longest 1,007, 2,030 cycles) on the top of 96cd579, and 20,679 on the tops of 5b19459 and 2ffe7bc; the revision 22 of 22 on all three tops | make scan-shift (96cd579, partition rebuilt at 1d3d593) and make scan-shift-eco (96cd579); make scan-shift-bank (48fef40, 703ee91), make scan-shift-top (5b19459); make scan-shift-top and make scan-shift-eco on the top of 2ffe7bc; both at 0690afe |
+| scan shift through every chain | all chains | partition 4 of 4 (4,027 flops, longest 1,007; 992fc21 and 48fef40); top 22 of 22 (20,680 flops with the sample reset register, longest 1,007, 2,030 cycles) on the top of 96cd579, and 20,679 on the tops of 5b19459 and 2ffe7bc; the revision 22 of 22 on all three tops | make scan-shift (96cd579, partition rebuilt at 1d3d593) and make scan-shift-eco (96cd579); make scan-shift-bank (992fc21, 48fef40, 703ee91), make scan-shift-top (5b19459); make scan-shift-top and make scan-shift-eco on the top of 2ffe7bc; both at 0690afe |
 | partition size, synthesized and placed | about 21,000 cells | 17,957 and 20,772 at `RETURN_DEPTH` 6 (placed with 2,186 taps) | make bank-place (8b52655) |
 | top's own cells, synthesized and placed | about 16,000 (placed about 23,000) | 33,594 synthesized; 52,456 placed with the partitions, fakeregfiles and taps | top sign-off size check and make top-place (0690afe) |
 | partition outline | at most 28,700 um2 | 255.96 x 111.78 um (28,611 um2), 51.1% placed | partition sign-off (8b52655) |
 | top outline | at most 171,000 um2, about 2:1 | 566.14 x 301.86 um (170,895 um2), 1.88:1 | top sign-off (a4d0782) |
-| partition global route | no overflow | 0 with the scaled estimates (setup -92.6 ps, hold -24.0 ps on the scaled estimate; -80.1 ps on the platform's values; placement -57.2 ps); 0 with the channel split (setup -76.1 ps, hold -28.9 ps on the routed estimate; placement -35.3 ps); 0 after 15 extra rounds with 5% of the tracks kept back at 0690afe (setup -320.3 ps) | make bank-grt (48fef40 and 703ee91, eight threads; 0690afe) |
-| partition detailed route | no violation | 26 left after 20 passes with the scaled estimates, all at the second pin channel's mouth; 195 with the channel split alone, all at the channels' mouths; 406 with the split buffers in one row; 123 at 0690afe | make bank-route (48fef40 and 703ee91, eight threads, 48fef40 pinned to three to eleven cores; da6655c; 0690afe) |
-| partition setup and hold, signed off, SS/FF | 0 ps | setup -92.8 ps (126 endpoints, 2.21 ns in all), hold -23.5 ps (24 endpoints) with the scaled estimates; -154.3 ps and -27.4 ps with the channel split alone; -307.0 ps and -21.9 ps at 0690afe | partition sign-off (48fef40, 703ee91 and 0690afe, RTL c4d001c) |
-| partition clock slew at TT, port register skew at SS | 60 ps, 44 ps | 24.4 ps and 26.9 ps with the scaled estimates; 18.4 ps and 31.0 ps with the channel split alone; 32.3 ps and 22.4 ps at 0690afe | partition sign-off (48fef40, 703ee91 and 0690afe, RTL c4d001c) |
-| partition IR drop | 0.5% | 0.583% VDD, 0.502% VSS at the tree's root buffer with the scaled estimates (fails); 0.315% and 0.378% with the channel split alone; 0.309% and 0.371% at 0690afe | partition sign-off (48fef40, 703ee91 and 0690afe, RTL c4d001c) |
-| partition DRC (layout deck) | clean | 6 markers (two M4.AUX.3, four M4.S.1) at the second pin channel's mouth with the scaled estimates; 28 in five rules with the channel split alone; 8 at 0690afe | partition sign-off (48fef40, 703ee91 and 0690afe, RTL c4d001c) |
-| partition LVS | clean | 7 shorts at the second pin channel's mouth with the scaled estimates; 27 with the channel split alone; 15 at 0690afe | partition sign-off (48fef40, 703ee91 and 0690afe, RTL c4d001c) |
-| partition power | -- | 55.9 mW (every build since 0690afe) | partition sign-off (48fef40, 703ee91 and 0690afe, RTL c4d001c) |
+| partition global route | no overflow | 0 after 7 extra rounds with the supply metal on the tracks (setup -86.8 ps, hold -39.4 ps on the scaled estimate); 0 after 11 with the scaled estimates (setup -92.6 ps, hold -24.0 ps on the scaled estimate; -80.1 ps on the platform's values; placement -57.2 ps); 0 with the channel split (setup -76.1 ps, hold -28.9 ps on the routed estimate; placement -35.3 ps); 0 after 15 extra rounds with 5% of the tracks kept back at 0690afe (setup -320.3 ps) | make bank-grt (992fc21, 48fef40 and 703ee91, eight threads; 0690afe) |
+| partition detailed route | no violation | 8 left after 20 passes with the supply metal on the tracks, at the second pin channel's mouth and the macros' lower pin corners; 26 with the scaled estimates, all at the second pin channel's mouth; 195 with the channel split alone, all at the channels' mouths; 406 with the split buffers in one row; 123 at 0690afe | make bank-route (992fc21, 48fef40 and 703ee91, eight threads, 48fef40 pinned to three to eleven cores; da6655c; 0690afe) |
+| partition setup and hold, signed off, SS/FF | 0 ps | setup -77.3 ps (109 endpoints, 2.82 ns in all), hold -40.1 ps (66 endpoints) with the supply metal on the tracks; -92.8 ps (126 endpoints, 2.21 ns in all), hold -23.5 ps (24 endpoints) with the scaled estimates; -154.3 ps and -27.4 ps with the channel split alone; -307.0 ps and -21.9 ps at 0690afe | partition sign-off (992fc21, 48fef40, 703ee91 and 0690afe, RTL c4d001c) |
+| partition clock slew at TT, port register skew at SS | 60 ps, 44 ps | 30.7 ps and 43.3 ps with the supply metal on the tracks; 24.4 ps and 26.9 ps with the scaled estimates; 18.4 ps and 31.0 ps with the channel split alone; 32.3 ps and 22.4 ps at 0690afe | partition sign-off (992fc21, 48fef40, 703ee91 and 0690afe, RTL c4d001c) |
+| partition IR drop | 0.5% | 0.553% VDD, 0.475% VSS at the tree's root buffer with the supply metal on the tracks (fails); 0.583% VDD, 0.502% VSS at the tree's root buffer with the scaled estimates (fails); 0.315% and 0.378% with the channel split alone; 0.309% and 0.371% at 0690afe | partition sign-off (992fc21, 48fef40, 703ee91 and 0690afe, RTL c4d001c) |
+| partition DRC (layout deck) | clean | none on the windows drawn by the sign-off run and by seeds 1 and 2, with the supply metal on the tracks; 6 markers (two M4.AUX.3, four M4.S.1) at the second pin channel's mouth with the scaled estimates; 28 in five rules with the channel split alone; 8 at 0690afe | partition sign-off (992fc21, 48fef40, 703ee91 and 0690afe, RTL c4d001c) |
+| partition LVS | clean | 4 shorts with the supply metal on the tracks; 7 shorts at the second pin channel's mouth with the scaled estimates; 27 with the channel split alone; 15 at 0690afe | partition sign-off (992fc21, 48fef40, 703ee91 and 0690afe, RTL c4d001c) |
+| partition power | -- | 55.9 mW (every build since 0690afe) |
+| partition metal spacing, M1 to M3, whole layout | no gap under 18 nm | none with the supply metal on the tracks; 9 M3 gaps of 15 and 3 nm beside the supply stacks' pads at the second pin channel's mouth on the partition of 48fef40's flow | make metal-space-bank (992fc21; bd5b006, the flow of 48fef40) | partition sign-off (992fc21, 48fef40, 703ee91 and 0690afe, RTL c4d001c) |
 | partition setup slack after placement, SS, func | no worse than -44 ps | -18.5 ps (22 endpoints, all on the pop) | make bank-place-func (8b52655) |
 | top setup slack after placement, SS, func | no worse than -44 ps | +0.1 ps, no failing endpoint | make top-place-func (8b52655) |
 | top global route | no overflow | 0 on the partition of 48fef40 (setup -115.2 ps, hold -51.5 ps on the routed estimate; -100.8 ps and -74.2 ps at 7c31b4f); 0 on that of 703ee91 (setup -124.9 ps, hold -2.2 ps); 0 after 11 extra rounds on that of 0690afe (setup -90.2 ps, hold -23.7 ps) | make top-grt (1d3d593, RTL cfffc1c; 7c31b4f, 2ffe7bc, 0690afe) |
@@ -141,6 +149,12 @@ Closed:
 - The partition's wire estimates are scaled to its own extraction (flow/scripts/rc.tcl, ratios from
   scripts/wire_rc_fit.py): its global route now reads 41 ps better than its routed wires, where it
   read 100 ps better at 703ee91, and the router leaves 26 violations instead of 195 (48fef40).
+- Partition supply metal on the routing tracks (992fc21): every supply shape on M3 and M4 outside
+  the macros covers whole tracks, so that no track runs within the least gap beside one (`make
+  supply-tracks-bank` counts 0 such track pieces on M3 and on M4, against 16,194 and 14,176 on the
+  partition of 48fef40's flow). Its layout has no M1 to M3 gap under 18 nm (`make
+  metal-space-bank`), against nine M3 gaps that the router had left beside the supply stacks' pads,
+  and its router violations fell from 26 to 8.
 - Every partition scan output has a port buffer of its own, and the stitch checks it (48fef40;
   sign-off's port buffer item passes).
 - The sample reset reaches the packer and the FIFO write half through a register on smp_clk
@@ -166,18 +180,31 @@ Open (signoff/pending gives each row's figure and cause):
   capacitance, and the top's own wiring has no marker. The top of 2ffe7bc on the partition of
   703ee91 read setup -66.5 ps, hold -27.8 ps, port register skew 91.3 ps, clock slew 145.6 ps, 260
   slew pins, IR 7.38% at the partitions and 27 DRC markers.
-- Partition (48fef40, RTL c4d001c): setup -92.8 ps at SS (write_address[0] to u_ram7's address,
-  whose clock arrives 127 ps before the launching register's against the 80 ps that the tree stage
-  sets), hold -23.5 ps at FF (24 endpoints into the macros' write data and scan hops), 96 slew
-  pins (worst the return queue slots' clock gate enables), 26 router violations at the second pin
-  channel's mouth with 6 DRC markers and 7 LVS shorts, and IR drop 0.583% at the tree's root
-  buffer, whose load grew with the tree built on the scaled clock wire estimate. Nothing repairs
+- Partition (992fc21, RTL c4d001c): setup -77.3 ps at SS (109 endpoints, worst reader 3's request
+  queue candidate address into u_ram7's address), hold -40.1 ps at FF (66 endpoints, worst
+  `write_data[2]` into u_ram0's write data, whose macro clock arrives 34 ps after the launching
+  register's), 103 slew pins (worst the return queue slots' clock gate enables), 8 router
+  violations (M3 and M4 spacing to the obstructions of u_ram2 and u_ram3 at their lower pin
+  corners, shorts on M2 to M4 at the second pin channel's mouth) with 4 LVS shorts, and IR drop
+  0.553% at the tree's root buffer, whose load grew with the tree built on the scaled clock wire
+  estimate (runs/closure.rst, "M3 gaps at the supply stacks"). The partition of 48fef40 read setup
+  -92.8 ps, hold -23.5 ps, 96 slew pins, 26 router violations with 6 DRC markers and 7 LVS
+  shorts, IR 0.583%, and held nine M3 gaps under 18 nm beside the supply stacks' pads. Nothing repairs
   hold or slew after the tree stage, since a repair with new cells needs a reroute, and the
   partial reroute tried was stopped in its first pass. The scaled estimates took the route's loss
   against the global route from 100 ps to 41 ps (runs/closure.rst, "Wire estimates scaled to the
   extraction"). The partition of 703ee91 reads setup
   -154.3 ps, hold -27.4 ps, 199 slew pins, two scan outputs without a port buffer, 195 router
   violations, 28 DRC markers and 27 LVS shorts, and passes IR.
+- The sign-off drc check (pending row `metal_space`, a 'tool:' row): it runs the flow's KLayout
+  deck, whose M1.S.1 to M3.S.1 rules drop every marker that touches an edge of 36 nm or less, on a
+  fifth of the die's 10 um windows (63 of the partition's 312), and it passed the partition of
+  48fef40's flow with its nine M3 gaps of 15 and 3 nm. `make metal-space` (scripts/checks/
+  metal_space.py) stands in: it measures every facing edge pair of M1, M2 and M3 on the whole
+  layout, and `make metal-space-cases` (in CI) shows it failing on a gap of 10 nm beside a pad's
+  short side edge. It does not measure corner-to-corner gaps (M3.S.6) or the larger gaps that the
+  deck's M1.S.2 to M3.S.5 set where short edges meet. It passes on the partition of 992fc21; it
+  was not run on the top or the revision, which were not built again on that partition.
 - Flat, on the top of 96cd579 and the partition of 48fef40 (`make checks`): core_clk skew 224.2 ps
   at SS against 100 ps (the top's registers 614.3 to 793.9 ps, the partitions' pins 287.1 to 340.0
   ps with 282.6 to 357.1 ps of own insertion), setup -237.6 ps at SS, hold -33.7 ps at FF (218
@@ -276,7 +303,7 @@ for the protocol models (installed from Debian by `make model`).
 
 | command | does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage, the partition's flow through global placement, top synthesis, the early constraint checks of both levels, the request queue proof and the bench with the port rules, the sample reset split run, the latency retire run, and the floorplan and scan target check |
+| `make ci` | the test command: bench, mutants and coverage, the partition's flow through global placement, top synthesis, the early constraint checks of both levels, the request queue proof and the bench with the port rules, the sample reset split run, the latency retire run, the metal spacing check's two cases, and the floorplan and scan target check |
 | `make proof-queue`, `make bench-rules` | the request queue proof (SBY, yices) and the bench with the partitions' port rules bound in |
 | `make bench`, `make coverage`, `make mutants` | the twelve bench runs under signoff, with coverage or mutants |
 | `make four-state` | the four-state reset run in Icarus |
@@ -287,15 +314,18 @@ for the protocol models (installed from Debian by `make model`).
 | `make bank-views`, `make top-finish` | each level to GDS (and the partition's views) |
 | `make scan-shift` | the shift simulation of every chain of both levels, on the final netlists |
 | `make checks` | the own checks on the sign-off outputs of both levels |
+| `make metal-space` | the least M1 to M3 gap at every edge on the whole GDS of the partition, the top and the revision (`metal-space-bank`, `-top`, `-eco`); `make metal-space-cases` runs it on a failing and a passing case |
+| `make supply-tracks-bank` | counts the M3 and M4 track pieces within the least gap of a partition supply shape, on its power grid |
 | `make handoff` | the hand-off views of both levels and both revisions in build/handoff, each set checked (`handoff-bank`, `handoff-top`, and `handoff-eco`, which needs the revision's `eco-finish`) |
-| `make signoff` | both levels to GDS, `signoff run` on each, the own checks and the shift and four-state runs (hours) |
+| `make signoff` | both levels to GDS, `signoff run` on each, the own checks, the metal spacing check and the shift and four-state runs (hours) |
 | `make early` | `signoff run --early` on both levels |
 | `make check-floorplan` | the partition's floorplan and scan targets |
 
 `build/` holds every result. Stages rerun when the content of their inputs changes. A stage's
 thread count is part of its command, and runs repeat exactly only at the same count: the
 partition's stages take eight threads and the top's and the revision's twelve (`NUM_CORES`, set
-in flow/flow.mk). The partition of 48fef40 and every later build ran at these counts.
+in flow/flow.mk). The partition of 48fef40 and every later build ran at these counts. KLayout's
+Python module serves the metal spacing check (`PYTHON`, default `$PYTHON_EXE` or python3).
 
 ## Layout
 

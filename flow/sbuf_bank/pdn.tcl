@@ -14,15 +14,14 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # SUPPLY METAL ON THE ROUTING TRACKS
 # Every supply shape on M3 and M4 covers whole routing tracks (M3 tracks at
-# 9 + 36n nm, M4 tracks at 12 + 48n nm), so that the next track keeps the
-# least gap beside it: 18 nm on M3, 24 nm on M4. Each M3 stripe is three tracks
-# wide (0.09 um) and the pair's spacing (0.162 um) and offset (2.709 um) keep
+# 9 + 36n nm, M4 tracks at 12 + 48n nm), so that a wire on the next track keeps
+# the least gap beside it: 18 nm on M3, 24 nm on M4. A pad off the tracks would
+# leave that wire closer beside the pad's short side edge, where the flow's
+# deck does not measure (make metal-space does). Each M3 stripe is three tracks
+# wide (0.09 um), and the pair's spacing (0.162 um) and offset (2.709 um) keep
 # both stripes on the tracks. The stacks from the rails up to the M5 straps get
 # their M3 and M4 pads put on the tracks (-ongrid below), since the straps'
-# centres lie between M3 tracks. With the pads off the tracks, a signal wire on
-# the next M3 track could run 15 nm or 3 nm beside a pad's short side edge, and
-# the router left nine such gaps at the second pin channel's mouth
-# (runs/closure.rst, "M3 gaps at the supply stacks").
+# centres lie between M3 tracks.
 add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.162 -pitch 10.8 -offset 2.709
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 

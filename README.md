@@ -13,7 +13,7 @@ recorded sign-off figures of each level, the partition of 48fef40 (whose record 
 partition of 992fc21 passes) and the top and revision of 96cd579.
 
 The partition of record is `sbuf_bank` built by the flow of 992fc21 (RTL c4d001c, eight threads;
-the flow of 8f0bc21 writes the same databases):
+the flow of 8f0bc21 writes the same power grid database, so no later stage runs again):
 its wire estimates are scaled to its own extraction (flow/scripts/rc.tcl), every scan output has
 a port buffer of its own, and every supply shape on M3 and M4 covers whole routing tracks, so
 that no track runs closer than the least gap beside one. Its `signoff run` ended SIGNOFF OPEN

@@ -37,9 +37,9 @@ registers of reader 0, whose leaf clock net the repair stage routed again after 
 moved one of them, port register skew 92.5 ps, clock slew 159.7 ps at `ready_east`, 144 slew pins,
 IR drop 2.95% VDD and 3.59% VSS at the fifo's register files, and the partition's own OPEN with its
 6 DRC markers; the top's own wiring has none. The top was not built again on the partition of
-992fc21: its GDS holds four copies of the partition of 48fef40, each with the nine M3 gaps that
-`make metal-space-bank` found there (the top's GDS itself was not measured; it was not built on
-this machine). The floorplan-revision ECO on this top (eco/, at
+992fc21: its GDS holds four copies of the partition of 48fef40, whose flow, built again at bd5b006 with
+the same stage figures, held the nine M3 gaps that `make metal-space-bank` found (the top's GDS
+itself was not measured; it was not built on this machine). The floorplan-revision ECO on this top (eco/, at
 96cd579) routed clean with 1,014 cells added, resized or moved (limit 1,500, no clock or partition
 cell), and every path that it moves meets setup and hold on its routed wires. Its `signoff run`
 ended SIGNOFF FAIL with 24 checks passed (frozen among them) on the base's misses, and record

@@ -93,8 +93,8 @@ views and is an estimate.
 | partition IR drop | 0.5% | 0.553% VDD, 0.475% VSS at the tree's root buffer with the supply metal on the tracks (fails); 0.583% VDD, 0.502% VSS at the tree's root buffer with the scaled estimates (fails); 0.315% and 0.378% with the channel split alone; 0.309% and 0.371% at 0690afe | partition sign-off (992fc21, 48fef40, 703ee91 and 0690afe, RTL c4d001c) |
 | partition DRC (layout deck) | clean | none on the windows drawn by the sign-off run and by seeds 1 and 2, with the supply metal on the tracks; 6 markers (two M4.AUX.3, four M4.S.1) at the second pin channel's mouth with the scaled estimates; 28 in five rules with the channel split alone; 8 at 0690afe | partition sign-off (992fc21, 48fef40, 703ee91 and 0690afe, RTL c4d001c) |
 | partition LVS | clean | 4 shorts with the supply metal on the tracks; 7 shorts at the second pin channel's mouth with the scaled estimates; 27 with the channel split alone; 15 at 0690afe | partition sign-off (992fc21, 48fef40, 703ee91 and 0690afe, RTL c4d001c) |
-| partition power | -- | 55.9 mW (every build since 0690afe) |
-| partition metal spacing, M1 to M3, whole layout | no gap under 18 nm | none with the supply metal on the tracks; 9 M3 gaps of 15 and 3 nm beside the supply stacks' pads at the second pin channel's mouth on the partition of 48fef40's flow | make metal-space-bank (992fc21; bd5b006, the flow of 48fef40) | partition sign-off (992fc21, 48fef40, 703ee91 and 0690afe, RTL c4d001c) |
+| partition power | -- | 55.9 mW (every build since 0690afe) | partition sign-off (992fc21, 48fef40, 703ee91 and 0690afe, RTL c4d001c) |
+| partition metal spacing, M1 to M3, whole layout | no gap under 18 nm | none with the supply metal on the tracks; 9 M3 gaps of 15 and 3 nm beside the supply stacks' pads at the second pin channel's mouth on the partition of 48fef40's flow | make metal-space-bank (992fc21; bd5b006, the flow of 48fef40) |
 | partition setup slack after placement, SS, func | no worse than -44 ps | -18.5 ps (22 endpoints, all on the pop) | make bank-place-func (8b52655) |
 | top setup slack after placement, SS, func | no worse than -44 ps | +0.1 ps, no failing endpoint | make top-place-func (8b52655) |
 | top global route | no overflow | 0 on the partition of 48fef40 (setup -115.2 ps, hold -51.5 ps on the routed estimate; -100.8 ps and -74.2 ps at 7c31b4f); 0 on that of 703ee91 (setup -124.9 ps, hold -2.2 ps); 0 after 11 extra rounds on that of 0690afe (setup -90.2 ps, hold -23.7 ps) | make top-grt (1d3d593, RTL cfffc1c; 7c31b4f, 2ffe7bc, 0690afe) |
